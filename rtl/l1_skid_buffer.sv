@@ -1,0 +1,75 @@
+// Two-entry skid buffer. The head register drives the output, and a second entry catches the one request that
+// can arrive while the head stalls, so in_ready comes straight from a register. The data registers sit behind a
+// clock gate that opens only on a push or while the second entry is in use.
+module l1_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic head_valid_q;
+  logic spare_valid_q;
+  logic ready_q;
+  logic [WIDTH-1:0] head_q;
+  logic [WIDTH-1:0] spare_q;
+
+  logic push;
+  logic pop;
+  logic head_from_input;
+  logic head_from_spare;
+  logic spare_next;
+  logic data_clk;
+
+  assign in_ready = ready_q & rst_n;
+  assign out_valid = head_valid_q;
+  assign out_data = head_q;
+
+  assign push = in_valid & in_ready;
+  assign pop = head_valid_q & out_ready;
+
+  // occupancy
+  assign spare_next = !pop & (spare_valid_q | (push & head_valid_q));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+      ready_q <= 1'b1;
+    end else begin
+      head_valid_q <= spare_valid_q | push | (head_valid_q & !pop);
+      spare_valid_q <= spare_next;
+      ready_q <= !spare_next;
+    end
+  end
+
+  // data
+  assign head_from_input = push & (!head_valid_q | pop);
+  assign head_from_spare = spare_valid_q & pop;
+
+  l1_clock_gate u_data_gate (
+    .clk_i(clk),
+    .en_i(push | spare_valid_q | !rst_n),
+    .test_en_i(scan_en),
+    .clk_o(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (head_from_spare) begin
+      head_q <= spare_q;
+    end else if (head_from_input) begin
+      head_q <= in_data;
+    end
+    if (push) begin
+      spare_q <= in_data;
+    end
+  end
+
+endmodule
