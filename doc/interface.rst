@@ -305,7 +305,8 @@ Each reset is synchronised in its own domain. Let S be the first rising
 edge of ``clk`` at which ``rst_n`` is low. From the third edge after S
 (S+3) the ``clk`` domain is in reset: ``core_req_ready``,
 ``host_req_ready``, ``core_rsp_valid`` and ``host_rsp_valid`` are low,
-requests in flight are dropped without a response, the SRAM contents are
+requests in flight are dropped without a response (a store among them may
+or may not have been written), the SRAM contents are otherwise
 kept and ``REGION_SIZE`` and ``MAPPING`` return to 0. Let R be the first
 rising edge at which ``rst_n`` is high again. The domain leaves reset after
 edge R+3, so ``core_req_ready`` and ``host_req_ready`` are high in the cycle

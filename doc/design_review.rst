@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed once before any design work, by reviewers who had
+taken no part in it and had only the requirements and the plan. They worked
+concrete cases through it in three passes: ordinary operation; limits,
+errors and mode changes; and the budgets. Each fault below was shown with a
+failing case and has been fixed in the plan. The last column names the
+testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Tile t sends to tile t+1 in every cycle. A response slot is held for
+       five cycles from the grant until the response leaves the cluster
+       crossbar, so four slots per target allow four grants in five cycles,
+       6.4 requests per cycle in all.
+     - high
+     - The response buffer and reservation counter per target have six
+       entries, the loop plus one.
+     - ``remote`` (``remote_requests_per_cycle``, goal 8)
+   * - With a single ``init`` register, back-to-back remote issue needs the
+       cluster grant to pass the remote-out arbiter and pop a core port 130
+       um away in the same cycle. Reloading only when empty gives one request
+       every two cycles, four per cycle in all. The host port register has
+       the same form.
+     - high
+     - ``init`` and the host port register are two-entry skid buffers with
+       registered ready; the grant pops only their head.
+     - ``remote``; placed timing of the crossbar span
+   * - A mapping held in both domains is lost on ``rst_n`` alone while APB
+       still reads the old values (``REGION_SIZE`` = 3, ``MAPPING`` = 1, a
+       load of 0x280 from core 9 then reaches tile 2 row 1 instead of tile 1
+       row 2). An APB write during ``rst_n`` waits for an acknowledge that
+       never comes.
+     - high
+     - The registers are held once, in the ``clk`` domain, behind a
+       four-phase handshake. During a ``clk`` reset an APB access ends with
+       ``PSLVERR`` and no effect. ``rst_n`` returns the mapping to its reset
+       value; ``presetn`` leaves it alone.
+     - ``reset_clk``, ``reset_apb``
+   * - The kit's simulation model of the SRAM ORs each write into the old
+       word. A store of 0x000000FF followed by a byte store of 0x00 to byte 0
+       writes the merged word 0, but the model keeps 0xFF, so a correct RTL
+       fails a self-checking testbench.
+     - high
+     - The project's own model of ``fakeram7_256x32`` overwrites, returns X
+       when ``ce_in`` is low, and is named as the macro's model for sign-off
+       and every simulation.
+     - ``subword``; every run on RTL and netlists
+   * - Core 0 has eight remote loads open, then streams local loads. Its
+       response register carries a local response in every cycle, so the
+       remote responses never leave and all eight credits stay held, which
+       stops the whole tile's remote traffic.
+     - medium
+     - While a remote response for core c waits in the tile, c's next local
+       requests are held back from the bank arbiters. The remote response
+       buffer is read per core.
+     - ``pressure`` (asserts the wait bound of the interface page)
+   * - A flip-flop behind a clock gate powers up X, so the gate's enable is
+       X, the gated clock toggles between 0 and X, and the flip-flop never
+       takes its reset. ``core_req_ready`` stays X after reset in four-state
+       simulation.
+     - medium
+     - The local reset forces every clock gate's enable on.
+     - Four-state simulation after reset (no control output unknown)
+   * - A static drop split of 1.0% in the tile and 2.0% at the top is the
+       wrong way round: at 1.4 to 1.9 W/mm2 a top grid with sparse feed
+       points reads 1.3 to 2.7%, against 0.2% inside a block.
+     - medium
+     - The limit is shared as 0.5% in the tile and 2.5% at the top. The top
+       is fed at bump points about 50 um apart, and a grid-only drop run at
+       the top comes before routing.
+     - Sign-off drop at both levels; the early grid run of the top
+   * - Consecutive byte stores to one word from one core reach half the
+       local rate, because each holds its bank for two cycles.
+     - medium
+     - No change to the design. The interface states that 64 requests per
+       cycle hold for loads and full-word stores, and that a sub-word store
+       holds its bank for two cycles.
+     - ``workload`` (loads and full-word stores); ``subword`` measures the
+       sub-word rate
+   * - Tiles 1 and 2 both send to tile 5. The loser blocks the requests
+       behind it that go to idle targets, and one queue per input on an 8 by
+       8 crossbar saturates near 0.62 per input, about 5 requests per cycle
+       under uniform random targets.
+     - medium
+     - No change to the design. The rate of 8 per cycle is defined on a
+       permutation of target tiles; the uniform rate is measured and stated.
+     - ``remote`` (prints both rates)
+
+The review also worked through these cases and found them sound: the
+remap is a bijection for every region size and with the mapping off; the
+steering and host path agree with it; local latency is 4 and remote latency
+8 cycles; 8 tile credits cover the 7-cycle remote loop; responses never
+collide; the read-modify-write needs no forwarding; each port's order to one
+address is kept; the request and response networks cannot deadlock; and the
+tile area, outline ratio, pin counts, wiring over the SRAM rows and along
+the spine, channel fill, the one-cycle block crossing (about 720 to 875 ps),
+port input paths and an insertion delay of 470 to 570 ps against 590.

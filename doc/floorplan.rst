@@ -1,0 +1,284 @@
+Floorplan of the L1 memory subsystem
+====================================
+
+The block is two rows of four ``l1_tile`` partitions with the cluster
+crossbar on a horizontal spine between them. North-row tiles are placed as
+drawn and south-row tiles mirrored about the x axis, so every tile has its
+core ports on the block edge and its remote, clock, reset, configuration and
+scan pins on the spine. The numbers below are those of the netlists of this
+round; the flow derives all of them again from each new netlist.
+
+.. image:: l1_cluster_placed.png
+
+Tile
+----
+
+A tile is built from the data flow. From the outer edge inwards it holds the
+port band (remappers, port registers, response merge), a row of eight SRAMs,
+the centre band (tile crossbar, arbiters, read-modify-write and bank output
+registers), a second row of eight SRAMs and the remote band (remote-out
+arbiter, ``init`` register and credits, remote response buffer, ``tgt`` skid
+buffer). Requests and responses cross the SRAM rows on M5, which the SRAMs
+leave free.
+
+.. image:: l1_tile_placed.png
+
+Size
+~~~~
+
+The tile is square and sized at 47% starting utilization, counting cells and
+SRAMs over the core. Synthesis gives 2,694 um2 of cells and the 16 SRAMs take
+5,618 um2, so the core needs 8,312 / 0.47 = 17,684 um2, or 133.0 um a side.
+With a core margin of 1.08 um the die is snapped up to whole steps of
+0.432 um in x and 2.16 um in y, which keeps rows, M4 and M5 tracks and the
+SRAM pins on grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 135.216 x 136.080 um
+   * - Core
+     - 133.056 x 133.920 um (1.08 um margin)
+   * - Utilization at the floorplan
+     - 46.6%
+   * - Utilization after scan and repair
+     - 51.0%
+
+SRAM rows
+~~~~~~~~~
+
+The SRAMs stand upright (42 um tall) in facing pairs. In each pair the western
+SRAM is mirrored, so both put their pins into the channel between them, where
+the address and data drivers and later the hold buffers go. Banks 0 to 7
+form the outer row and banks 8 to 15 the inner one, west to east.
+
+The rails between two SRAMs reach the supply only through the M5 straps that
+fall into that space. We therefore place the SRAMs at a pitch of a whole
+number of strap pitches, 3 x 5.12 = 15.36 um, and centre every space on a
+VDD and VSS strap pair. Otherwise the grid generator adds repair straps of its
+own in those spaces, off the landing tracks described below. The pitch leaves
+a 7.0 um channel between the SRAMs of a pair and 7.0 um behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or row
+     - y (um)
+     - Height (um)
+   * - Remote band
+     - 1.08 to 17.28
+     - 16.20
+   * - Inner SRAM row (banks 8 to 15)
+     - 17.28 to 59.28
+     - 42.00
+   * - Centre band
+     - 59.28 to 77.76
+     - 18.48
+   * - Outer SRAM row (banks 0 to 7)
+     - 77.76 to 119.76
+     - 42.00
+   * - Port band
+     - 119.76 to 135.00
+     - 15.24
+
+The band heights split the free height 30 : 40 : 30 (remote, centre, port),
+rounded to 2.16 um. SRAM columns start at x = 10.962 um and step by 15.36 um.
+Rows are cut 1.08 um around each SRAM, which is the keep-out for cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Order
+   * - ``core_*``
+     - north (outer)
+     - M5
+     - cores 0 to 7 west to east, each in ``flow/l1_tile/pin_order.txt``
+   * - ``init_*``
+     - south (inner)
+     - M5
+     - western 44% of the edge
+   * - ``clk``, ``rst_n``, ``cfg_*``, ``scan_*``, ``test_mode``
+     - south (inner)
+     - M5
+     - middle 12%
+   * - ``tgt_*``
+     - south (inner)
+     - M5
+     - eastern 44%
+
+A core has 112 pins, so each core's 16.6 um of edge holds one pin every
+three M5 tracks.
+
+Supply
+~~~~~~
+
+M1 and M2 rails (0.018 um) follow every row. M5 straps 0.12 um wide run the
+full height, VDD and VSS 0.512 um apart, at a pitch of 5.12 um. They cross the
+SRAMs' M4 supply pins and connect to them, and they are the tile's supply
+pins, so the top reaches the tile only from above.
+
+The top lands stacked vias on these straps. One M7 track in four is reserved
+over the block for the chip's own routes (period 0.256 um, reserved tracks
+at x = 0.208 um plus multiples of 0.256 um), so the landing pads must keep
+clear of them. Every strap centre therefore sits under the kept M7 track
+farthest from the reserved ones, at x = 0.080 um plus a multiple of 0.256 um,
+which leaves 0.068 um between a 0.12 um pad and a reserved track. The first
+VDD strap is at x = 2.128 um. This holds at the top because every tile is
+placed at a multiple of 0.256 um.
+
+Top
+---
+
+The tiles set the outline. Channels are at most 12 um, as the architecture
+asks, and tile origins in x are multiples of 0.768 um (the reserved period
+and the M5 pitch together), which keeps the tile pins on the top's tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 572.400 x 296.460 um
+   * - Tile origins, x
+     - 11.520 um plus k x 139.776 um, k = 0 to 3
+   * - North row (tiles 0 to 3, as drawn)
+     - y = 153.900 um
+   * - South row (tiles 4 to 7, mirrored)
+     - y = 5.940 um
+   * - West channel (APB, host, clocks, resets, scan)
+     - 11.52 um
+   * - Spine (cluster crossbar)
+     - 11.88 um
+   * - North and south channels (port buffers)
+     - 6.48 and 5.94 um
+   * - Gaps between tiles
+     - 4.56 um
+   * - East channel
+     - 6.34 um
+
+Core pins sit on the north edge (cores 0 to 31) and the south edge (cores 32
+to 63), each straight across the channel from its pin on the tile, on M5. All
+other ports enter on the west edge on M4, from north to south: APB,
+``pclk`` and ``presetn``, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``,
+the host port, then the scan ports. The top's own cells take 13% of the
+channel area after placement.
+
+The top has M1 and M2 rails in the channels and M5 straps there at a pitch of
+1.536 um. That pitch puts a VDD and VSS pair into each 4.56 um gap between
+tiles, and the straps use the same landing tracks as the tiles. Over
+everything lies a mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical)
+at a pitch of 20.48 um, VDD and VSS 10.24 um apart. The M9 straps are the
+block's supply pins. Stacked vias join the M8 straps to the tiles' M5 straps
+wherever they cross, 156 for VDD and 182 for VSS on tile 0, with small M6
+and M7 pads. The platform gives M8 and M9 no resistance, so the flow sets
+8.4e-3 and 8.9e-3.
+
+Manufacturability rules
+-----------------------
+
+``scripts/make_rules.py`` writes the rules at build time from the installed
+kit (technology LEF, cell LEFs and the platform's track file), and the flow
+applies them from the first placement on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How it is applied
+   * - Every cell with six or more signal pins gets one site of padding on
+       each side
+     - ``set_placement_padding`` on the 150 such masters of the three
+       flavours, before global placement
+   * - Clock trunks on M4 and M5 in the tile and on M6 and M7 at the top
+     - the clock layer range of the router, which holds for every clock net
+       but the last level
+   * - One M7 track in four reserved over the block
+     - the top's M7 track grid leaves that track out; supply vias land on
+       the kept track midway between reserved ones
+
+Scan
+----
+
+Right after the floorplan every flip-flop is replaced by its scan twin under
+the same name (``DFFHQNx1`` to ``DFFHQNx3`` by ``SDFHx1`` to ``SDFHx3``, and
+``DFFLQN`` by ``SDFL``). Since no ASAP7 scan flip-flop has an asynchronous
+reset or a Q output, any other flip-flop stops the flow. ``SE`` goes to
+``scan_en``.
+
+After the first global placement the flip-flops of each clock are cut into
+chains of equal length by vertical strips, west to east. Each strip runs up
+its western half and down its eastern half, so a chain starts and ends near
+the spine, where its ports are. A chain never ends on the first stage of a
+synchroniser. The last flip-flop takes over the input of the port buffer
+that the RTL tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops a chain
+   * - ``l1_tile``
+     - 8 (``clk``, ports 0 to 7)
+     - 444 and 445
+   * - ``l1_cluster``
+     - 5 on ``clk`` (ports 64 to 68), 1 on ``pclk`` (port 69)
+     - 511 and 512; 22
+
+``SDFH`` has only ``QN``, so each stage inverts, and repair may add an
+inverter between two stages. The flow therefore lists each chain from the
+final netlist in ``build/LEVEL/scan_chains.txt``: chain, position, instance,
+and whether that stage's ``SI`` sees ``scan_in`` inverted, with a last line
+for ``scan_out``.
+
+Placement results
+-----------------
+
+Timing is at the slow corner with the functional constraints, ideal clocks
+and placement parasitics. The top reads the placed tile's timing view, which
+has no clock tree yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS
+     - Setup TNS
+     - Worst path
+   * - ``l1_tile``
+     - 0 ps
+     - 0 ps
+     - reset-gated outputs (``init_req_valid``), met by 14 ps
+   * - ``l1_cluster``
+     - -53 ps
+     - -93 ps
+     - tile 0's ``tgt_rsp_id`` through the response arbitration of the
+       cluster crossbar to a destination arbiter
+
+At the top the placer spreads the cluster crossbar's response buffers from
+the spine into the north and south channels and the gaps, and the longest
+response paths then cross about 120 um of wire. A target density of 0.75
+keeps more of the crossbar on the spine than 0.55 did (-170 ps).
+
+Checks
+------
+
+``make check-floorplan`` holds both placed levels and the flow's settings to
+the targets above: utilization, square tile, SRAM count, orientation, pairs
+and bands, tile placement and channel widths, keep-outs, pin edges, layers
+and order, landing tracks of the supply straps, the reserved M7 track,
+padding, chains (walked from ``scan_in`` to ``scan_out`` through buffers and
+inverters, and compared with the listing) and the routing and clock layers.
+``make check-floorplan-bad`` runs it on a small tile with seven planted
+faults in ``tests/cases/floorplan_bad`` and passes only if the check fails
+and names each of them.

@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+These notes are for the team that places ``l1_cluster`` in the accelerator.
+The ports, registers and behaviour are in the interface page; the structure
+and budgets are in the plan.
+
+Placement and pins
+------------------
+
+The block is a rectangle about twice as wide as it is tall. The 64 core ports
+leave on the north edge (cores 0 to 31, tiles 0 to 3) and the south edge
+(cores 32 to 63, tiles 4 to 7), each tile's eight cores west to east in the
+core partitions' pin order. The order of one core's signals is the same on
+every tile and is kept in ``flow/l1_tile/pin_order.txt``. The cores abut the
+block, so their port registers and ours face each other across the edge.
+``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB port, the host and DMA
+port and the scan ports enter on the west edge.
+
+The block routes signals on M1 to M7 and carries its supply mesh on M8 and
+M9. One M7 track in four is left free over the whole block for the chip's
+network-on-chip, which may route over it on those tracks without a
+blockage of its own.
+
+Clocks and timing
+-----------------
+
+``clk`` reaches every flip-flop and SRAM clock pin of the block within
+590 ps of the block's clock pin, so the core partitions balance to that
+insertion delay. Core port budgets are 470 ps outside the block for inputs
+and outputs, counted from the mean clock arrival at the block's registers;
+the host and DMA port has 590 ps and the APB port 5 ns. ``pclk`` is
+asynchronous to ``clk``.
+
+Resets and start-up
+-------------------
+
+``rst_n`` and ``presetn`` are asynchronous and active low, and each is
+synchronised inside the block. ``rst_n`` must be low for at least four
+``clk`` cycles. After every reset of the ``clk`` domain, software writes
+``REGION_SIZE`` and then ``MAPPING`` before any core or the host sends a
+request, and changes them again only while the block is idle. SRAM contents
+survive a reset.
+
+Test
+----
+
+Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode``
+high. There are 70 chains: eight per tile, five for the top's ``clk``
+flip-flops and one for its ``pclk`` flip-flops. The chain order is written
+with the netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes, for the block and for the tile, the GDS, the LEF
+abstract, Liberty for the slow and fast corners, the netlist, SPEF and the
+SDC of each mode under ``build/``. Views that rest on the typical-only
+Liberty of the SRAM macro are estimates at the slow and fast corners.

@@ -1,0 +1,52 @@
+# Floorplan and placement settings of l1_cluster (um)
+
+# Tiles: two rows of four, north row as drawn, south row mirrored
+set tile_master l1_tile
+set tiles_per_row 4
+set west_channel 12.0
+set edge_channel 6.0
+set spine 12.0
+set least_gap 4.0
+set core_margin 1.08
+set x_step 0.768
+set y_step 0.54
+set halo {1.08 1.08}
+
+# Pins
+set core_pin_layer M5
+set west_pin_layer M4
+set pin_depth 0.384
+set core_pin_file pin_order.txt
+set west_groups {
+    {apb_*}
+    {pclk presetn}
+    {clk rst_n scan_en test_mode}
+    {host_*}
+    {scan_in* scan_out*}
+}
+set west_shares {0.22 0.04 0.06 0.36 0.32}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Supply
+set rail_width 0.018
+set channel_strap_width 0.12
+set channel_strap_pitch 1.536
+set channel_strap_pair_step 0.512
+set mesh_width 1.6
+set mesh_pitch 20.48
+set mesh_spacing 8.64
+
+# Routing
+set signal_layers M2-M7
+set top_layer M7
+
+# Scan: chains of each clock, and flops that may not end a chain
+set scan_groups {clk {64 65 66 67 68} pclk {69}}
+set chain_end_avoid {*.meta$* *stages\[0\]*}
+set chain_length {400 600}
+
+# Placement
+set place_density 0.75
