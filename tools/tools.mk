@@ -1,0 +1,64 @@
+# Synthesis and equivalence, for inclusion by the project's Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+TOOL_THREADS ?= 4
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS ?= LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(SYNTH_VTS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+TILE_DESIGN ?= designs/l1_tile.json
+TOP_DESIGN ?= design.json
+TILE_RTL = $(shell python3 scripts/design_files.py $(TILE_DESIGN))
+TOP_RTL = $(shell python3 scripts/design_files.py $(TOP_DESIGN))
+
+TILE_BUILD ?= build/l1_tile
+TOP_BUILD ?= build/l1_cluster
+
+# The tile's slow timing view: from layout, else the stand-in from its netlist, else none
+TILE_SLOW_LIB ?= $(TILE_BUILD)/l1_tile_slow.lib
+TOP_TILE_LIB = $(firstword $(wildcard $(TILE_SLOW_LIB) $(TILE_BUILD)/synth_view_slow.lib))
+
+# The last netlist of the tile in CI: the placed one as Verilog once layout has written it
+TILE_PLACED_V ?= $(TILE_BUILD)/placed.v
+
+.PHONY: synth-tile synth-top equiv equiv-tile equiv-top
+
+synth-tile: $(TILE_BUILD)/synth.v
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TILE_BUILD)/synth.v: tools/synth.tcl constraints/l1_tile.func.sdc $(TILE_DESIGN) $(TILE_RTL)
+	@mkdir -p $(TILE_BUILD)
+	$(GATESYN) tools/synth.tcl top l1_tile out $(TILE_BUILD) sdc constraints/l1_tile.func.sdc \
+	  libs "$(SLOW_LIBS) $(SRAM_LIB)" vts "$(SYNTH_VTS)" files "$(TILE_RTL)" threads $(TOOL_THREADS) \
+	  2> $(TILE_BUILD)/synth.log
+	@grep -h "FLOW-040\|PROOF-001" $(TILE_BUILD)/synth.log
+
+$(TOP_BUILD)/synth.v: tools/synth.tcl constraints/l1_cluster.func.sdc $(TOP_DESIGN) $(TOP_RTL) $(TOP_TILE_LIB)
+	@mkdir -p $(TOP_BUILD)
+	$(GATESYN) tools/synth.tcl top l1_cluster out $(TOP_BUILD) sdc constraints/l1_cluster.func.sdc \
+	  libs "$(SLOW_LIBS) $(SRAM_LIB) $(TOP_TILE_LIB)" vts "$(SYNTH_VTS)" files "$(TOP_RTL)" \
+	  box l1_tile threads $(TOOL_THREADS) \
+	  2> $(TOP_BUILD)/synth.log
+	@grep -h "FLOW-040\|PROOF-001" $(TOP_BUILD)/synth.log
+
+# Equivalence of the last netlist of each level against its RTL
+equiv: equiv-tile equiv-top
+
+equiv-tile: $(TILE_BUILD)/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  sh tools/equiv.sh l1_tile $(TILE_DESIGN) \
+	  $(if $(wildcard $(TILE_PLACED_V)),$(TILE_PLACED_V) $(TILE_BUILD)/stages scan,$(TILE_BUILD)/synth.v $(TILE_BUILD)/stages)
+
+equiv-top: $(TOP_BUILD)/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  sh tools/equiv.sh l1_cluster $(TOP_DESIGN) $(TOP_BUILD)/synth.v $(TOP_BUILD)/stages
