@@ -20,6 +20,7 @@ module l1_remote_rsp_buffer
 );
 
   logic [ENTRIES-1:0] valid_q;
+  logic [CORES_PER_TILE-1:0] waiting_q;
   logic [ENTRIES-1:0][ENTRIES-1:0] older_q;
   logic [ENTRIES-1:0][2:0] core_q;
   logic [ENTRIES-1:0][CORE_ID_W-1:0] id_q;
@@ -29,6 +30,8 @@ module l1_remote_rsp_buffer
   logic [ENTRIES-1:0] same_core;
   logic [ENTRIES-1:0] leaving;
   logic [ENTRIES-1:0] slot;
+  logic written;
+  logic [CORES_PER_TILE-1:0] waiting_next;
   logic [ENTRIES-1:0][CORES_PER_TILE-1:0] owner;
 
   // oldest entry of each core
@@ -43,12 +46,10 @@ module l1_remote_rsp_buffer
   end
 
   always_comb begin
-    waiting = '0;
     oldest_id = '0;
     oldest_rdata = '0;
     for (int c = 0; c < CORES_PER_TILE; c++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        waiting[c] = waiting[c] | owner[i][c];
         oldest_id[c] = oldest_id[c] | ({CORE_ID_W{owner[i][c] & oldest[i]}} & id_q[i]);
         oldest_rdata[c] = oldest_rdata[c] | ({32{owner[i][c] & oldest[i]}} & rdata_q[i]);
       end
@@ -78,6 +79,32 @@ module l1_remote_rsp_buffer
       valid_q <= (valid_q & ~leaving) | slot;
     end
   end
+
+  // The per-core waiting bit has a register of its own, loaded with what the entries hold after this edge,
+  // because it feeds all 16 bank arbiters and those paths should start at one flip-flop per core. It is formed
+  // from the entries that stay and the one that is written, so the late dequeue and write enter last.
+  assign written = write_valid & !(&valid_q);
+
+  always_comb begin
+    for (int c = 0; c < CORES_PER_TILE; c++) begin
+      logic staying;
+      staying = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        staying = staying | (owner[i][c] & !(oldest[i] & dequeue[c]));
+      end
+      waiting_next[c] = staying | (written & (write_core == 3'(c)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_q <= '0;
+    end else begin
+      waiting_q <= waiting_next;
+    end
+  end
+
+  assign waiting = waiting_q;
 
   // A new entry is younger than every entry present, and its column is cleared, because a bit left there by the
   // entry's previous occupant would make the newcomer look older than the entries that outlived it.

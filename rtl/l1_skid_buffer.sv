@@ -1,6 +1,7 @@
 // Two-entry skid buffer. The head register drives the output, and a second entry catches the one request that
 // can arrive while the head stalls, so in_ready comes straight from a register. The data registers sit behind a
-// clock gate that opens only on a push or while the second entry is in use.
+// clock gate that opens only on a push or while the second entry is in use. in_ready is not gated by the reset,
+// so a buffer that faces a port needs its ready gated outside.
 module l1_skid_buffer #(
   parameter int WIDTH = 8
 ) (
@@ -22,17 +23,18 @@ module l1_skid_buffer #(
   logic [WIDTH-1:0] spare_q;
 
   logic push;
+  logic load;
   logic pop;
   logic head_from_input;
   logic head_from_spare;
   logic spare_next;
   logic data_clk;
 
-  assign in_ready = ready_q & rst_n;
+  assign in_ready = ready_q;
   assign out_valid = head_valid_q;
   assign out_data = head_q;
 
-  assign push = in_valid & in_ready;
+  assign push = in_valid & ready_q;
   assign pop = head_valid_q & out_ready;
 
   // occupancy
@@ -51,7 +53,10 @@ module l1_skid_buffer #(
   end
 
   // data
-  assign head_from_input = push & (!head_valid_q | pop);
+  // A request offered during the reset must leave the data registers as they are, because the head of the init
+  // buffer is seen at the tile's ports while it is not valid.
+  assign load = push & rst_n;
+  assign head_from_input = load & (!head_valid_q | pop);
   assign head_from_spare = spare_valid_q & pop;
 
   l1_clock_gate u_data_gate (
@@ -67,7 +72,7 @@ module l1_skid_buffer #(
     end else if (head_from_input) begin
       head_q <= in_data;
     end
-    if (push) begin
+    if (load) begin
       spare_q <= in_data;
     end
   end

@@ -53,14 +53,20 @@ module l1_tile
   localparam int TGT_WIDTH = 8 + BANK_W + 1 + 4 + 32 + TGT_ID_W;
 
   // local reset
+  // The outputs are gated by a copy of the local reset register, so that they do not sit at the end of the tree
+  // that resets the rest of the tile. Synthesis keeps both registers.
   logic rst_local_q;
   logic rst_local_n;
+  logic rst_port_q;
+  logic rst_port_n;
 
   always_ff @(posedge clk) begin
     rst_local_q <= rst_n;
+    rst_port_q <= rst_n;
   end
 
   assign rst_local_n = test_mode ? rst_n : rst_local_q;
+  assign rst_port_n = test_mode ? rst_n : rst_port_q;
 
   // configuration
   logic [2:0] tile_id_q;
@@ -114,9 +120,10 @@ module l1_tile
     );
   end
 
-  assign core_req_ready = core_ready;
+  assign core_req_ready = core_ready & {CORES{rst_port_n}};
 
   // tgt port
+  logic tgt_ready;
   logic tgt_valid;
   logic tgt_pop;
   logic [7:0] tgt_row;
@@ -133,12 +140,14 @@ module l1_tile
     .rst_n(rst_local_n),
     .scan_en(scan_en),
     .in_valid(tgt_req_valid),
-    .in_ready(tgt_req_ready),
+    .in_ready(tgt_ready),
     .in_data({tgt_req_addr[16:9], tgt_req_addr[BANK_W+1:2], tgt_req_we, tgt_req_be, tgt_req_wdata, tgt_req_id}),
     .out_valid(tgt_valid),
     .out_ready(tgt_pop),
     .out_data({tgt_row, tgt_bank, tgt_we, tgt_be, tgt_wdata, tgt_id})
   );
+
+  assign tgt_req_ready = tgt_ready & rst_port_n;
 
   // tile crossbar
   logic [CORES-1:0] remote_waiting;
@@ -263,7 +272,7 @@ module l1_tile
     tgt_rsp_id_q <= tgt_return_id;
   end
 
-  assign tgt_rsp_valid = tgt_rsp_valid_q & rst_local_n;
+  assign tgt_rsp_valid = tgt_rsp_valid_q & rst_port_n;
   assign tgt_rsp_rdata = tgt_rsp_rdata_q;
   assign tgt_rsp_id = tgt_rsp_id_q;
   assign tgt_pop = granted[TGT];
@@ -296,7 +305,7 @@ module l1_tile
     .init_req_id(init_req_id)
   );
 
-  assign init_req_valid = init_head_valid & rst_local_n;
+  assign init_req_valid = init_head_valid & rst_port_n;
   assign head_pop = granted[CORES-1:0] | remote_pop;
 
   // response merge
@@ -321,7 +330,7 @@ module l1_tile
     .credit_return(credit_return)
   );
 
-  assign core_rsp_valid = rsp_valid & {CORES{rst_local_n}};
+  assign core_rsp_valid = rsp_valid & {CORES{rst_port_n}};
   assign core_rsp_rdata = rsp_rdata;
   assign core_rsp_id = rsp_id;
 
