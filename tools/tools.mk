@@ -62,3 +62,7 @@ equiv-tile: $(TILE_BUILD)/synth.v
 equiv-top: $(TOP_BUILD)/synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
 	  sh tools/equiv.sh l1_cluster $(TOP_DESIGN) $(TOP_BUILD)/synth.v $(TOP_BUILD)/stages
+
+# Four-state simulation: $(SIM) FILES $(call sim_top,TOP,CELL_MODELS) PLUSARGS
+SIM = $(POPPY) sim
+sim_top = --top $(1) --seed 1 -nospecify $(addprefix -v ,$(2))
