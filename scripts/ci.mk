@@ -1,0 +1,22 @@
+# Checks of every landing: function of both levels, the tile through placement, logic and early sign-off
+
+SIGNOFF ?= signoff
+CI_OUT ?= build/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-mutants ci-layout ci-logic
+
+ci: ci-function ci-mutants ci-layout ci-logic
+
+ci-function:
+	$(SIGNOFF) run signoff/l1_cluster.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/l1_cluster.function
+	$(SIGNOFF) run signoff/l1_tile.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/l1_tile.function
+
+# The tile is tested where it stands, by the top's bench, so the top's draw covers the tile's modules too.
+ci-mutants:
+	$(SIGNOFF) run signoff/l1_cluster.toml -j $(CI_JOBS) --only mutants --out $(CI_OUT)/l1_cluster.mutants
+
+ci-layout: tile-place gate-tile gate-bad check-floorplan-tile check-floorplan-bad
+
+ci-logic: tile-place
+	sh scripts/ci_logic.sh
