@@ -25,10 +25,10 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-proc budget {direction ports max} {
+proc budget {direction ports max {min 0}} {
     set outside [at_mean_arrival clk]
     set_${direction}_delay {*}$outside -max $max $ports
-    set_${direction}_delay {*}$outside -min 0 $ports
+    set_${direction}_delay {*}$outside -min $min $ports
 }
 
 # Core ports, from the block budget of 470 ps plus the top's port buffers
@@ -37,15 +37,17 @@ budget output [get_ports -filter "direction == output" core_*] 570
 
 # Cluster crossbar, requests and grants
 # Valid and ready steer the skid buffers' data multiplexers and clock gates, so they get more of the tile.
+# Inputs from the crossbar start at another tile's register and cross the top's arbiter, so they never arrive
+# before 60 ps; that earliest arrival leaves room for hold buffers without eating the 150 ps setup window.
 budget output [get_ports -filter "direction == output" init_req_*] 991
-budget input [get_ports init_req_ready] 941
-budget input [get_ports tgt_req_valid] 941
-budget input [get_ports -filter "direction == input" {tgt_req_addr* tgt_req_wdata* tgt_req_be* tgt_req_we tgt_req_id*}] 991
+budget input [get_ports init_req_ready] 941 60
+budget input [get_ports tgt_req_valid] 941 60
+budget input [get_ports -filter "direction == input" {tgt_req_addr* tgt_req_wdata* tgt_req_be* tgt_req_we tgt_req_id*}] 991 60
 budget output [get_ports tgt_req_ready] 991
 
 # Cluster crossbar, responses
 budget output [get_ports tgt_rsp_*] 991
-budget input [get_ports init_rsp_*] 991
+budget input [get_ports init_rsp_*] 991 60
 
 # Reset and mapping from the top's distribution registers
 budget input [get_ports {rst_n cfg_region_size* cfg_mapping_en}] 941

@@ -66,10 +66,18 @@ less its own clock-to-output to reach all eight tiles. ``cfg_tile_id`` is
 tied at the top and never changes. It meets the mapped address at the
 steerer, so it takes the core inputs' 570 ps and never limits the tile.
 
+The ``-min`` of every tile port is 0, except at the inputs that come from
+the cluster crossbar (``tgt_req_*``, ``init_req_ready`` and ``init_rsp_*``),
+which get 60 ps. Each of them starts at another tile's register and crosses
+the top's arbiter and its wires, so it never arrives that early, and flat
+hold at the top checks the whole path. With 0 there, the 150 ps that the
+tile keeps for setup had to hold about 65 ps of hold buffers as well, and
+the repairs traded one miss for the other.
+
 Scan ports take the core ports' budget in functional mode. In shift mode
 every port of both levels has 2 ns of the 10 ns period.
 
-.. list-table:: Tile port budgets in ``func`` (ps; ``-min`` is 0 everywhere)
+.. list-table:: Tile port budgets in ``func`` (ps)
    :header-rows: 1
 
    * - Ports

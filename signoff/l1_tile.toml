@@ -83,21 +83,21 @@ load_ff = 5
 [[timing.port]]
 name = "init_req_ready"
 modes = ["func"]
-input_ns = [0.0, 0.941]
+input_ns = [0.06, 0.941]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "tgt_req_valid"
 modes = ["func"]
-input_ns = [0.0, 0.941]
+input_ns = [0.06, 0.941]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "init_*"
 modes = ["func"]
-input_ns = [0.0, 0.991]
+input_ns = [0.06, 0.991]
 output_ns = [0.0, 0.991]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -105,7 +105,7 @@ load_ff = 5
 [[timing.port]]
 name = "tgt_*"
 modes = ["func"]
-input_ns = [0.0, 0.991]
+input_ns = [0.06, 0.991]
 output_ns = [0.0, 0.991]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
