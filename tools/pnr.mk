@@ -1,3 +1,6 @@
 # Place and route commands, for inclusion by the project's Makefile
 
 PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit
+
+# Stage settings in the router's own commands, sourced by the flow's scripts where set
+export ROUTE_HOOK := $(CURDIR)/tools/hooks/clock_trunks.tcl
