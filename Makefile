@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 include tools/pnr.mk
+include scripts/logic.mk
+include scripts/ci.mk
 
 BUILD ?= build
 FLOW_DIR := $(CURDIR)/flow
@@ -30,21 +32,27 @@ $(STAMPS)$(abspath $(1)).sha256: $(1)
 endef
 
 # One stage of one level: $(1) level, $(2) script under flow/, $(3) input netlist or database,
-# $(4) corner (SS, TT or FF), $(5) SDC
+# $(4) corners (SS, TT or FF; several for a stage that repairs at more than one), $(5) SDC
 corner_role = $(if $(filter TT,$(1)),typical,$(if $(filter FF,$(1)),fast,slow))
+macro_libs = $(or $(MACRO_LIBS_$(1)_$(2)),$(MACRO_LIBS_$(1)))
+stage_log = $(notdir $(1))$(if $(filter 1,$(words $(2))),_$(2)).log
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/reports
 	@echo "$(1): $(2) ($(or $(4),SS))"
 	@cd $(BUILD)/$(1) && DESIGN=$(1) RESULTS_DIR=$(abspath $(BUILD)/$(1)) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
 	  STAGE_INPUT=$(abspath $(3)) SDC_FILE=$(abspath $(or $(5),$(SDC_$(1)))) RULES_TCL=$(abspath $(RULES)) \
-	  CORNER_ROLE=$(call corner_role,$(or $(4),SS)) LIB_FILES="$(call corner_libs,$(or $(4),SS))" \
-	  MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" \
-	  $(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(notdir $(2))$(if $(4),_$(4)).log 2>&1 \
-	  || { tail -30 $(notdir $(2))$(if $(4),_$(4)).log; exit 1; }
+	  CORNERS="$(or $(4),SS)" CORNER_ROLE=$(call corner_role,$(firstword $(or $(4),SS))) \
+	  LIB_FILES="$(call corner_libs,$(firstword $(or $(4),SS)))" \
+	  MACRO_LIBS="$(call macro_libs,$(1),$(firstword $(or $(4),SS)))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	  $(foreach corner,$(or $(4),SS),LIB_FILES_$(corner)="$(call corner_libs,$(corner))" \
+	    MACRO_LIBS_$(corner)="$(call macro_libs,$(1),$(corner))") \
+	  $(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(call stage_log,$(2),$(4)) 2>&1 \
+	  || { tail -30 $(call stage_log,$(2),$(4)); exit 1; }
 endef
 
-.PHONY: all rules tile tile-floorplan tile-place tile-abstract top top-floorplan top-place pictures \
-	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad clean-layout
+.PHONY: all rules tile tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-abstract \
+	top top-floorplan top-place pictures check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad \
+	check-rules check-rules-tile check-rules-bad signoff-layout clean-layout
 
 all: tile top
 
@@ -63,10 +71,15 @@ MACRO_LEFS_l1_tile := $(SRAM_LEF)
 MACRO_LIBS_l1_tile := $(SRAM_LIB)
 TILE_COMMON := flow/common/setup.tcl flow/l1_tile/settings.tcl $(SDC_l1_tile)
 
-tile: tile-place tile-abstract
+tile: tile-final tile-views
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
-tile-abstract: $(TILE)/l1_tile.lef $(TILE)/l1_tile_slow.lib $(TILE)/l1_tile_typical.lib $(TILE)/l1_tile_fast.lib
+tile-cts: $(TILE)/cts.odb
+tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
+tile-final: $(TILE)/final.def $(TILE)/final.gds
+tile-views: $(TILE)/l1_tile.lef $(TILE)/l1_tile_slow.lib $(TILE)/l1_tile_typical.lib $(TILE)/l1_tile_fast.lib
+tile-abstract: tile-views
 
 $(TILE)/floorplan.odb: $(call stamp,$(TILE_NETLIST) $(TILE_COMMON) flow/common/scan.tcl flow/l1_tile/floorplan.tcl \
 		flow/l1_tile/pdn.tcl flow/l1_tile/pin_order.txt) $(RULES)
@@ -76,19 +89,47 @@ $(TILE)/place.odb $(TILE)/place.def $(TILE)/placed.v $(TILE)/scan_chains.txt &: 
 		$(call stamp,$(TILE_COMMON) flow/common/scan.tcl flow/common/place.tcl) $(RULES)
 	$(call run_stage,l1_tile,common/place,$<)
 
-# Views of the placed tile for the top, one corner a session, from constraints without the
-# input drivers, which the view would otherwise count into every arc
+# Clock tree, routing and the change round repair at the slow and fast corners
+REPAIR_CORNERS := SS FF
+
+$(TILE)/cts.odb $(TILE)/cts.def &: $(TILE)/place.odb $(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/l1_tile/cts.tcl) $(RULES)
+	$(call run_stage,l1_tile,l1_tile/cts,$<,$(REPAIR_CORNERS))
+
+$(TILE)/route.odb $(TILE)/route.def &: $(TILE)/cts.odb $(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/l1_tile/route.tcl $(ROUTE_HOOK)) $(RULES)
+	$(call run_stage,l1_tile,l1_tile/route,$<,$(REPAIR_CORNERS))
+
+$(TILE)/eco.odb $(TILE)/eco.def &: $(TILE)/route.odb $(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/l1_tile/eco.tcl $(ROUTE_HOOK)) $(RULES)
+	$(call run_stage,l1_tile,l1_tile/eco,$<,$(REPAIR_CORNERS))
+
+# GDS: the routed DEF with the cells' layouts; the SRAM has none
+SC_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(TILE)/eco.gds: $(TILE)/eco.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" \
+	  -rd in_def=$< -rd cells="$(SC_GDS)" -rd top=l1_tile -rd allow_empty='fakeram7_.*' -rd out=$@ > $(TILE)/gds.log 2>&1 \
+	  || { tail -20 $(TILE)/gds.log; exit 1; }
+
+$(TILE)/final.def: $(TILE)/eco.def
+	cp $< $@
+$(TILE)/final.gds: $(TILE)/eco.gds
+	cp $< $@
+
+# Hand-off views of the finished tile, one corner a run, from constraints without the input
+# drivers, which the view would otherwise count into every arc
 $(TILE)/abstract.sdc: $(call stamp,$(SDC_l1_tile))
 	@mkdir -p $(@D)
 	awk '/^set_driving_cell/ { skip = 1 } !skip { print } { if (!/\\$$/) skip = 0 }' $(SDC_l1_tile) > $@
 
-$(TILE)/l1_tile.lef $(TILE)/l1_tile_slow.lib &: $(TILE)/place.odb $(TILE)/abstract.sdc $(call stamp,$(TILE_COMMON) flow/l1_tile/abstract.tcl)
+TILE_VIEW_INPUTS = $(TILE)/eco.odb $(TILE)/abstract.sdc $(call stamp,$(TILE_COMMON) flow/l1_tile/abstract.tcl)
+
+$(TILE)/l1_tile.lef $(TILE)/l1_tile_slow.lib $(TILE)/l1_tile.v $(TILE)/l1_tile_slow.spef &: $(TILE_VIEW_INPUTS)
 	$(call run_stage,l1_tile,l1_tile/abstract,$<,SS,$(TILE)/abstract.sdc)
 
-$(TILE)/l1_tile_typical.lib: $(TILE)/place.odb $(TILE)/abstract.sdc $(call stamp,$(TILE_COMMON) flow/l1_tile/abstract.tcl)
+$(TILE)/l1_tile_typical.lib: $(TILE_VIEW_INPUTS)
 	$(call run_stage,l1_tile,l1_tile/abstract,$<,TT,$(TILE)/abstract.sdc)
 
-$(TILE)/l1_tile_fast.lib: $(TILE)/place.odb $(TILE)/abstract.sdc $(call stamp,$(TILE_COMMON) flow/l1_tile/abstract.tcl)
+$(TILE)/l1_tile_fast.lib: $(TILE_VIEW_INPUTS)
 	$(call run_stage,l1_tile,l1_tile/abstract,$<,FF,$(TILE)/abstract.sdc)
 
 # l1_cluster
@@ -135,8 +176,37 @@ check-floorplan-top: $(TOP)/place.def $(TOP)/scan_chains.txt $(TILE)/l1_tile.lef
 check-floorplan-bad: $(RULES)
 	sh tests/cases/floorplan_bad/run.sh $(RULES)
 
+# Manufacturability rules on the finished levels, and on a bad case that must fail
+check-rules: check-rules-tile
+
+check-rules-tile: $(TILE)/final.def $(RULES)
+	python3 scripts/check_rules.py --level l1_tile --def $(TILE)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) \
+	  --rules $(RULES) --report $(TILE)/rules_report.txt
+
+check-rules-bad: $(RULES)
+	sh tests/cases/rules_bad/run.sh $(RULES)
+
+# Every level from its netlist to GDS and views, for sign-off
+signoff-layout: tile-final tile-views check-rules-tile
+
 clean-layout:
-	rm -rf $(TILE)/*.odb $(TILE)/*.def $(TOP)/*.odb $(TOP)/*.def
+	rm -rf $(TILE)/*.odb $(TILE)/*.def $(TILE)/*.gds $(TOP)/*.odb $(TOP)/*.def
 
 $(foreach file,$(sort scripts/make_rules.py $(TECH_LEF) $(SC_LEFS) $(MAKE_TRACKS) $(TILE_NETLIST) $(TOP_NETLIST) \
-	$(TILE_COMMON) $(TOP_COMMON) $(wildcard flow/*/*.tcl) flow/l1_tile/pin_order.txt),$(eval $(call track,$(file))))
+	$(TILE_COMMON) $(TOP_COMMON) $(wildcard flow/*/*.tcl) flow/l1_tile/pin_order.txt $(ROUTE_HOOK)),$(eval $(call track,$(file))))
+
+# Placement gate of CI, on the placed tile
+gate-tile: $(TILE)/place.odb
+	$(call run_stage,l1_tile,common/gate,$<)
+
+# The gate must fail on a tile with planted faults
+gate-bad: $(TILE)/place.odb
+	$(call run_stage,l1_tile,../tests/cases/gate_bad/damage,$<)
+	@if $(MAKE) --no-print-directory gate-tile-bad > /dev/null 2>&1; then \
+	  echo "gate-bad: the gate passed a tile with planted faults"; exit 1; fi
+	@grep -E "overlaps|no supply net" $(TILE)/gate.log
+	@echo "gate-bad: the planted faults were found"
+
+gate-tile-bad:
+	$(call run_stage,l1_tile,common/gate,$(TILE)/gate_bad.odb)
+include scripts/checks.mk

@@ -27,8 +27,8 @@ Size
 ~~~~
 
 The tile is square and sized at 47% starting utilization, counting cells and
-SRAMs over the core. Synthesis gives 2,694 um2 of cells and the 16 SRAMs take
-5,618 um2, so the core needs 8,312 / 0.47 = 17,684 um2, or 133.0 um a side.
+SRAMs over the core. Synthesis gives 2,701 um2 of cells and the 16 SRAMs take
+5,618 um2, so the core needs 8,319 / 0.47 = 17,700 um2, or 133.0 um a side.
 With a core margin of 1.08 um the die is snapped up to whole steps of
 0.432 um in x and 2.16 um in y, which keeps rows, M4 and M5 tracks and the
 SRAM pins on grid:
@@ -43,9 +43,9 @@ SRAM pins on grid:
    * - Core
      - 133.056 x 133.920 um (1.08 um margin)
    * - Utilization at the floorplan
-     - 46.6%
+     - 46.7%
    * - Utilization after scan and repair
-     - 51.0%
+     - 51.1%
 
 SRAM rows
 ~~~~~~~~~
@@ -56,11 +56,13 @@ the address and data drivers and later the hold buffers go. Banks 0 to 7
 form the outer row and banks 8 to 15 the inner one, west to east.
 
 The rails between two SRAMs reach the supply only through the M5 straps that
-fall into that space. We therefore place the SRAMs at a pitch of a whole
-number of strap pitches, 3 x 5.12 = 15.36 um, and centre every space on a
-VDD and VSS strap pair. Otherwise the grid generator adds repair straps of its
-own in those spaces, off the landing tracks described below. The pitch leaves
-a 7.0 um channel between the SRAMs of a pair and 7.0 um behind them.
+fall into that space. We therefore centre every space on a VDD and VSS strap
+pair. Otherwise the grid generator adds repair straps of its own in those
+spaces, off the landing tracks described below. The pin channel inside a pair
+is the wide one, 9.5 um, because about 150 SRAM pins, their drivers and the
+hold buffers of the SRAM inputs share it. The pairs stand at a pitch of
+30.72 um, an even number of strap pitches, which leaves 4.5 um behind each
+pair and centres that space on a strap pair as well.
 
 .. list-table::
    :header-rows: 1
@@ -69,24 +71,29 @@ a 7.0 um channel between the SRAMs of a pair and 7.0 um behind them.
      - y (um)
      - Height (um)
    * - Remote band
-     - 1.08 to 17.28
-     - 16.20
+     - 1.08 to 15.12
+     - 14.04
    * - Inner SRAM row (banks 8 to 15)
-     - 17.28 to 59.28
+     - 15.12 to 57.12
      - 42.00
    * - Centre band
-     - 59.28 to 77.76
-     - 18.48
+     - 57.12 to 79.92
+     - 22.80
    * - Outer SRAM row (banks 0 to 7)
-     - 77.76 to 119.76
+     - 79.92 to 121.92
      - 42.00
    * - Port band
-     - 119.76 to 135.00
-     - 15.24
+     - 121.92 to 135.00
+     - 13.08
 
-The band heights split the free height 30 : 40 : 30 (remote, centre, port),
-rounded to 2.16 um. SRAM columns start at x = 10.962 um and step by 15.36 um.
-Rows are cut 1.08 um around each SRAM, which is the keep-out for cells.
+The SRAMs block M1 to M4, so wires between the west and the east of the tile
+run only in the three bands, on M2 and M4. The tile crossbar in the centre
+band needs most of them, so the band heights split the free height
+25 : 50 : 25 (remote, centre, port), rounded to 2.16 um. With 30 : 40 : 30
+and 7.0 um pin channels the router did not close (see the run records). The
+SRAM pairs start at x = 8.424 um. Rows are cut 1.08 um around each SRAM,
+which is the keep-out for cells. Global placement aims at a density of 0.38,
+which spreads the crossbar over the whole centre band.
 
 Pins
 ~~~~
@@ -132,7 +139,8 @@ at x = 0.208 um plus multiples of 0.256 um), so the landing pads must keep
 clear of them. Every strap centre therefore sits under the kept M7 track
 farthest from the reserved ones, at x = 0.080 um plus a multiple of 0.256 um,
 which leaves 0.068 um between a 0.12 um pad and a reserved track. The first
-VDD strap is at x = 2.128 um. This holds at the top because every tile is
+VDD strap is at x = 5.968 um, placed so that the strap pairs fall into the
+SRAM spaces. This holds at the top because every tile is
 placed at a multiple of 0.256 um.
 
 Top

@@ -152,7 +152,9 @@ APB register block
 Reset and configuration distribution
   ``rst_n`` passes a two-stage synchroniser and one distribution register
   at the top, then one register in each tile and one for the top's own
-  logic. ``REGION_SIZE`` and ``MAPPING`` pass one register at the top and one
+  logic. Each level keeps a second copy of its local reset register that
+  only gates the ready and valid outputs, so that those outputs do not sit
+  at the far end of the reset tree of some 3,500 flip-flops. ``REGION_SIZE`` and ``MAPPING`` pass one register at the top and one
   in each tile (and an equal one for the host remapper), so all 65
   remappers change on one edge.
 
@@ -260,6 +262,44 @@ five ``clk`` chains and one ``pclk`` chain. In the RTL the scan outputs are
 tied low; the flow swaps the flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after the first global
 placement.
+
+Size
+----
+
+The first synthesis at the slow corner, with ``BANKS_PER_TILE`` = 16, gave
+the counts below. Eight banks per tile would shrink the tile further from
+the planned size, so 16 stays. The planned sizes of the architecture were
+estimates; the counts of the first synthesis replace them as the planned
+size, with the port buffers that the flow adds at the top counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned (estimate)
+     - First synthesis
+     - Flip-flops
+   * - ``l1_tile``
+     - 25,000
+     - 18,493
+     - 3,556
+   * - ``l1_cluster``, own logic
+     - 15,000
+     - 9,907 (with the eight tile instances)
+     - 2,581
+   * - Block
+     - 215,000
+     - about 158,000
+     - about 31,000
+
+The tile has fewer cells than planned mainly because the response return
+carries only the granted bank and ID through the requester's pipeline, so
+the banks need no ID or requester registers, and because the response data
+reaches each requester through one 16-way multiplexer selected by a
+registered bank number. The top's port buffers (one per core port signal,
+about 7,200) come on top of its own logic once the flow buffers the ports.
+Sizes and margins of the floorplan are derived in the floorplan page, and
+the port budgets of the tile in the timing page.
 
 Modes
 -----

@@ -7,9 +7,17 @@ file mkdir $results $::env(REPORTS_DIR)
 
 source $flow_dir/$design/settings.tcl
 
-# Timing views
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+# Timing views, of one corner or of several (CORNERS, each with its own LIB_FILES_ and MACRO_LIBS_)
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env(LIB_FILES_$corner) $::env(MACRO_LIBS_$corner)] { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+}
 
 # Design
 if {[string match *.odb $::env(STAGE_INPUT)]} {

@@ -59,25 +59,32 @@ set outer_row_y [snap_down [expr {$core_y1 - $port_share * $free_height - $sram_
 set inner_row_y [snap_up [expr {$core_y0 + $remote_share * $free_height}] $height_step]
 
 # Columns follow the strap grid. Rails between two SRAMs reach the grid only through straps in that
-# space, so every SRAM pitch is a whole number of strap pitches and every space is centred on a
-# strap pair. Without that the grid adds straps of its own there, off the landing tracks.
-set column_pitch [snap_up [expr {$sram_width + $pair_channel}] $strap_pitch]
-set span [expr {($srams_per_row - 1) * $column_pitch + $sram_width}]
-set first_strap [expr {$rules_landing_offset + ceil(($strap_start - $rules_landing_offset) / $rules_reserved_period - 1e-9) * $rules_reserved_period}]
-set pair_centre [expr {$first_strap + $strap_pair_step / 2}]
-set space_centre [expr {($sram_width + $column_pitch) / 2}]
+# space, so every space is centred on a strap pair. Without that the grid adds straps of its own
+# there, off the landing tracks. The pin channel inside a pair is the wide one; a pair pitch of an
+# even number of strap pitches then centres the space behind the pair too.
+set pair_pitch [snap_up [expr {2 * $sram_width + $pair_channel + $back_channel}] [expr {2 * $strap_pitch}]]
+set pair_width [expr {2 * $sram_width + $pair_channel}]
+set span [expr {($srams_per_row / 2 - 1) * $pair_pitch + $pair_width}]
+set space_centre [expr {$sram_width + $pair_channel / 2}]
 set wanted [expr {$core_x0 + ($core_x1 - $core_x0 - $span) / 2}]
+
+# The strap grid follows the centred SRAMs, in steps of the landing period
+set first_strap [expr {$wanted + $space_centre - $strap_pair_step / 2}]
+set first_strap [expr {$first_strap - ceil(($first_strap - $strap_start) / $strap_pitch - 1e-9) * $strap_pitch}]
+set first_strap [expr {$rules_landing_offset + round(($first_strap - $rules_landing_offset) / $rules_reserved_period) * $rules_reserved_period}]
+if {$first_strap < $strap_start} { set first_strap [expr {$first_strap + $strap_pitch}] }
+set pair_centre [expr {$first_strap + $strap_pair_step / 2}]
 set steps [expr {round(($wanted + $space_centre - $pair_centre) / $strap_pitch)}]
 set first_column [snap_down [expr {$pair_centre + $steps * $strap_pitch - $space_centre}] 0.054]
 set least_margin [expr {[lindex $halo 0] + $strap_pitch + $strap_pair_step + $strap_width}]
 if {$first_column - $core_x0 < $least_margin || $core_x1 - ($first_column + $span) < $least_margin} {
-    error "core too narrow for $srams_per_row SRAMs at a pitch of $column_pitch um"
+    error "core too narrow for $srams_per_row SRAMs at a pair pitch of $pair_pitch um"
 }
 
 foreach name $srams index [lsearch -all $srams *] {
     set row [expr {$index / $srams_per_row}]
     set column [expr {$index % $srams_per_row}]
-    set x [expr {$first_column + $column * $column_pitch}]
+    set x [expr {$first_column + ($column / 2) * $pair_pitch + ($column % 2) * ($sram_width + $pair_channel)}]
     set y [expr {$row == 0 ? $outer_row_y : $inner_row_y}]
     set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact

@@ -1,4 +1,4 @@
-# Floorplan and placement settings of l1_tile (um)
+# Settings of the l1_tile flow, by stage (um, ps)
 
 # Size
 set utilization 0.47
@@ -9,8 +9,9 @@ set height_step 2.16
 # SRAM rows
 set sram_master fakeram7_256x32
 set srams_per_row 8
-set band_shares {0.30 0.40 0.30}
-set pair_channel 6.0
+set band_shares {0.25 0.50 0.25}
+set pair_channel 9.5
+set back_channel 3.0
 set halo {1.08 1.08}
 
 # Pins
@@ -44,5 +45,24 @@ set top_layer M5
 set chain_length {425 500}
 
 # Placement
-set place_density 0.55
+set place_density 0.38
 set scan_groups {clk {0 1 2 3 4 5 6 7}}
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_wire_layer M5
+
+# Repair (ps)
+set hold_margin 5
+
+# Global routing capacity taken off each layer. The SRAM rows block M1 to M4, so horizontal wires
+# only pass in the three bands and the global router is offered every track there.
+set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0}
+
+# Fill, placed ahead of detailed routing because the decaps carry M1 shapes
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${master}_ASAP7_75t_$flavour }
+}
