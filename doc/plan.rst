@@ -152,9 +152,10 @@ APB register block
 Reset and configuration distribution
   ``rst_n`` passes a two-stage synchroniser and one distribution register
   at the top, then one register in each tile and one for the top's own
-  logic. Each level keeps a second copy of its local reset register that
-  only gates the ready and valid outputs, so that those outputs do not sit
-  at the far end of the reset tree of some 3,500 flip-flops. ``REGION_SIZE`` and ``MAPPING`` pass one register at the top and one
+  logic. Every ready and valid output has a register of its own that
+  takes its next value already gated by the incoming reset, so that the
+  output leaves a flip-flop directly and does not sit at the far end of the
+  reset tree of some 3,500 flip-flops. ``REGION_SIZE`` and ``MAPPING`` pass one register at the top and one
   in each tile (and an equal one for the host remapper), so all 65
   remappers change on one edge.
 

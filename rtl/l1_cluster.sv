@@ -52,12 +52,13 @@ module l1_cluster
 
   // clk resets
   // The tiles take rst_dist_n through one register of their own, and the top logic takes it through
-  // rst_local_n, so both enter and leave reset on the same edge. The host port's outputs are gated by rst_port_n,
-  // an equal register that keeps them off the tree of rst_local_n.
+  // rst_local_n, so both enter and leave reset on the same edge. The host port's ready and valid registers take
+  // their next value ANDed with port_open, which keeps them off the tree of rst_local_n. In test mode they follow
+  // their registers without this gating.
   logic rst_sync_n;
   logic rst_dist_n;
   logic rst_local_n;
-  logic rst_port_n;
+  logic port_open;
 
   l1_reset_sync u_rst_sync (
     .clk       (clk),
@@ -80,12 +81,7 @@ module l1_cluster
     .rst_no    (rst_local_n)
   );
 
-  l1_reset_stage u_rst_port (
-    .clk       (clk),
-    .rst_ni    (rst_dist_n),
-    .test_mode (test_mode),
-    .rst_no    (rst_port_n)
-  );
+  assign port_open = rst_dist_n | test_mode;
 
   // pclk resets
   logic prst_sync_n;
@@ -155,7 +151,7 @@ module l1_cluster
   l1_host_port u_host_port (
     .clk             (clk),
     .rst_n           (rst_local_n),
-    .port_rst_n      (rst_port_n),
+    .port_open       (port_open),
     .scan_en         (scan_en),
     .cfg_region_size (cfg_region_size_dist),
     .cfg_mapping_en  (cfg_mapping_en_dist),

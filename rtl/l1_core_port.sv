@@ -2,6 +2,7 @@
 module l1_core_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_open,
   input  logic        scan_en,
   input  logic [2:0]  cfg_tile_id,
   input  logic [3:0]  cfg_region_size,
@@ -48,6 +49,7 @@ module l1_core_port (
   ) u_port (
     .clk(clk),
     .rst_n(rst_n),
+    .port_open(port_open),
     .scan_en(scan_en),
     .in_valid(req_valid),
     .in_ready(req_ready),

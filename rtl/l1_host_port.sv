@@ -4,7 +4,7 @@ module l1_host_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 port_rst_n,
+  input  logic                 port_open,
   input  logic                 scan_en,
   input  logic [3:0]           cfg_region_size,
   input  logic                 cfg_mapping_en,
@@ -65,21 +65,18 @@ module l1_host_port
   );
 
   // request register
-  logic request_ready;
-
   l1_skid_buffer #(.WIDTH(REQ_W)) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
+    .port_open (port_open),
     .scan_en   (scan_en),
     .in_valid  (host_req_valid),
-    .in_ready  (request_ready),
+    .in_ready  (host_req_ready),
     .in_data   ({host_req_id, host_req_we, host_req_be, host_req_wdata, row, tile, bank}),
     .out_valid (head_valid),
     .out_ready (head_ready),
     .out_data  ({head_id, head_we, head_be, head_wdata, head_addr})
   );
-
-  assign host_req_ready = request_ready && port_rst_n;
 
   // response register
   logic                 rsp_valid_q;
@@ -90,7 +87,7 @@ module l1_host_port
     if (!rst_n) begin
       rsp_valid_q <= 1'b0;
     end else begin
-      rsp_valid_q <= rsp_valid;
+      rsp_valid_q <= rsp_valid && port_open;
     end
   end
 
@@ -101,7 +98,7 @@ module l1_host_port
     end
   end
 
-  assign host_rsp_valid = rsp_valid_q && port_rst_n;
+  assign host_rsp_valid = rsp_valid_q;
   assign host_rsp_rdata = rsp_rdata_q;
   assign host_rsp_id    = rsp_id_q;
 

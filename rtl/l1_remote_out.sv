@@ -6,6 +6,7 @@ module l1_remote_out
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                port_open,
   input  logic                                scan_en,
   input  logic [CORES_PER_TILE-1:0]           head_remote,
   input  logic [CORES_PER_TILE-1:0][2:0]      head_tile,
@@ -84,10 +85,12 @@ module l1_remote_out
   end
 
   l1_skid_buffer #(
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .PORT_AT_OUTPUT(1'b1)
   ) u_init (
     .clk(clk),
     .rst_n(rst_n),
+    .port_open(port_open),
     .scan_en(scan_en),
     .in_valid(push),
     .in_ready(init_in_ready),

@@ -6,6 +6,7 @@ module l1_rsp_merge
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      port_open,
   input  logic                                      scan_en,
   input  logic                                      init_rsp_valid,
   input  logic [31:0]                               init_rsp_rdata,
@@ -88,11 +89,12 @@ module l1_rsp_merge
   );
 
   // core response registers
+  // The valid bits drive the tile's ports directly, so port_open holds them low through a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid_q <= '0;
     end else begin
-      rsp_valid_q <= take_local | delivered;
+      rsp_valid_q <= (take_local | delivered) & {CORES_PER_TILE{port_open}};
     end
   end
 

@@ -53,20 +53,19 @@ module l1_tile
   localparam int TGT_WIDTH = 8 + BANK_W + 1 + 4 + 32 + TGT_ID_W;
 
   // local reset
-  // The outputs are gated by a copy of the local reset register, so that they do not sit at the end of the tree
-  // that resets the rest of the tile. Synthesis keeps both registers.
+  // The ready and valid outputs come from registers of their own, which take their next value ANDed with
+  // port_open, so they fall on the edge on which rst_local_q does and need no gate behind the register. In test
+  // mode they follow their registers without this gating.
   logic rst_local_q;
   logic rst_local_n;
-  logic rst_port_q;
-  logic rst_port_n;
+  logic port_open;
 
   always_ff @(posedge clk) begin
     rst_local_q <= rst_n;
-    rst_port_q <= rst_n;
   end
 
   assign rst_local_n = test_mode ? rst_n : rst_local_q;
-  assign rst_port_n = test_mode ? rst_n : rst_port_q;
+  assign port_open = rst_n | test_mode;
 
   // configuration
   logic [2:0] tile_id_q;
@@ -80,7 +79,6 @@ module l1_tile
   end
 
   // core ports
-  logic [CORES-1:0] core_ready;
   logic [CORES-1:0] head_valid;
   logic [CORES-1:0] head_pop;
   logic [CORES-1:0] head_local;
@@ -96,12 +94,13 @@ module l1_tile
     l1_core_port u_port (
       .clk(clk),
       .rst_n(rst_local_n),
+      .port_open(port_open),
       .scan_en(scan_en),
       .cfg_tile_id(tile_id_q),
       .cfg_region_size(region_size_q),
       .cfg_mapping_en(mapping_en_q),
       .req_valid(core_req_valid[c]),
-      .req_ready(core_ready[c]),
+      .req_ready(core_req_ready[c]),
       .req_addr(core_req_addr[32*c+16:32*c+2]),
       .req_wdata(core_req_wdata[32*c+31:32*c]),
       .req_be(core_req_be[4*c+3:4*c]),
@@ -120,10 +119,7 @@ module l1_tile
     );
   end
 
-  assign core_req_ready = core_ready & {CORES{rst_port_n}};
-
   // tgt port
-  logic tgt_ready;
   logic tgt_valid;
   logic tgt_pop;
   logic [7:0] tgt_row;
@@ -138,16 +134,15 @@ module l1_tile
   ) u_tgt (
     .clk(clk),
     .rst_n(rst_local_n),
+    .port_open(port_open),
     .scan_en(scan_en),
     .in_valid(tgt_req_valid),
-    .in_ready(tgt_ready),
+    .in_ready(tgt_req_ready),
     .in_data({tgt_req_addr[16:9], tgt_req_addr[BANK_W+1:2], tgt_req_we, tgt_req_be, tgt_req_wdata, tgt_req_id}),
     .out_valid(tgt_valid),
     .out_ready(tgt_pop),
     .out_data({tgt_row, tgt_bank, tgt_we, tgt_be, tgt_wdata, tgt_id})
   );
-
-  assign tgt_req_ready = tgt_ready & rst_port_n;
 
   // tile crossbar
   logic [CORES-1:0] remote_waiting;
@@ -263,7 +258,7 @@ module l1_tile
     if (!rst_local_n) begin
       tgt_rsp_valid_q <= 1'b0;
     end else begin
-      tgt_rsp_valid_q <= tgt_return_valid;
+      tgt_rsp_valid_q <= tgt_return_valid & port_open;
     end
   end
 
@@ -272,7 +267,7 @@ module l1_tile
     tgt_rsp_id_q <= tgt_return_id;
   end
 
-  assign tgt_rsp_valid = tgt_rsp_valid_q & rst_port_n;
+  assign tgt_rsp_valid = tgt_rsp_valid_q;
   assign tgt_rsp_rdata = tgt_rsp_rdata_q;
   assign tgt_rsp_id = tgt_rsp_id_q;
   assign tgt_pop = granted[TGT];
@@ -280,11 +275,11 @@ module l1_tile
   // remote out
   logic [CORES-1:0] remote_pop;
   logic [3:0] credit_return;
-  logic init_head_valid;
 
   l1_remote_out u_remote_out (
     .clk(clk),
     .rst_n(rst_local_n),
+    .port_open(port_open),
     .scan_en(scan_en),
     .head_remote(head_valid & ~head_local),
     .head_tile(head_tile),
@@ -296,7 +291,7 @@ module l1_tile
     .head_id(head_id),
     .head_pop(remote_pop),
     .credit_return(credit_return),
-    .init_req_valid(init_head_valid),
+    .init_req_valid(init_req_valid),
     .init_req_ready(init_req_ready),
     .init_req_addr(init_req_addr),
     .init_req_wdata(init_req_wdata),
@@ -305,17 +300,16 @@ module l1_tile
     .init_req_id(init_req_id)
   );
 
-  assign init_req_valid = init_head_valid & rst_port_n;
   assign head_pop = granted[CORES-1:0] | remote_pop;
 
   // response merge
-  logic [CORES-1:0] rsp_valid;
   logic [CORES-1:0][31:0] rsp_rdata;
   logic [CORES-1:0][CORE_ID_W-1:0] rsp_id;
 
   l1_rsp_merge u_merge (
     .clk(clk),
     .rst_n(rst_local_n),
+    .port_open(port_open),
     .scan_en(scan_en),
     .init_rsp_valid(init_rsp_valid),
     .init_rsp_rdata(init_rsp_rdata),
@@ -323,14 +317,13 @@ module l1_tile
     .local_valid(local_valid),
     .local_rdata(local_rdata),
     .local_id(local_id),
-    .core_rsp_valid(rsp_valid),
+    .core_rsp_valid(core_rsp_valid),
     .core_rsp_rdata(rsp_rdata),
     .core_rsp_id(rsp_id),
     .remote_waiting(remote_waiting),
     .credit_return(credit_return)
   );
 
-  assign core_rsp_valid = rsp_valid & {CORES{rst_port_n}};
   assign core_rsp_rdata = rsp_rdata;
   assign core_rsp_id = rsp_id;
 
