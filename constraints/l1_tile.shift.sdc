@@ -29,5 +29,9 @@ set outside [at_mean_arrival clk]
 # Every port at a fifth of the tester's period
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+
+# Inputs from the cluster crossbar start at another tile's register, as in the functional mode.
+set crossbar_inputs [get_ports -filter "direction == input" {init_req_ready init_rsp_* tgt_req_*}]
+set_input_delay {*}$outside -min 60 $crossbar_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

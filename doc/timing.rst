@@ -75,7 +75,8 @@ tile keeps for setup had to hold about 65 ps of hold buffers as well, and
 the repairs traded one miss for the other.
 
 Scan ports take the core ports' budget in functional mode. In shift mode
-every port of both levels has 2 ns of the 10 ns period.
+every port of both levels has 2 ns of the 10 ns period, and the tile's
+crossbar inputs keep their earliest arrival of 60 ps.
 
 .. list-table:: Tile port budgets in ``func`` (ps)
    :header-rows: 1

@@ -153,6 +153,29 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = "init_req_ready"
+modes = ["shift"]
+input_ns = [0.06, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "init_*"
+modes = ["shift"]
+input_ns = [0.06, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "tgt_*"
+modes = ["shift"]
+input_ns = [0.06, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
