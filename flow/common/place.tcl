@@ -13,6 +13,9 @@ global_placement -density $place_density -timing_driven -routability_driven
 # Scan chains by location
 stitch_scan_chains $block $scan_groups
 
+# Every port meets one buffer before any logic, so that the level's pins see one known load and drive
+buffer_ports -inputs -outputs
+
 # Repair, with the scan nets in place
 # The functional constraints hold scan_en by case analysis, which keeps repair off its net. Lift
 # that for one round so the enable gets a buffer tree of its own.
