@@ -182,3 +182,7 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Static drop with every SRAM at its full access rate: 1.5 mW on top of what the workload gives it
+[power]
+macro_mw.fakeram7_256x32 = 1.5
