@@ -51,8 +51,9 @@ define run_stage
 endef
 
 .PHONY: all rules tile tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-abstract \
-	top top-floorplan top-place pictures check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad \
-	check-rules check-rules-tile check-rules-bad signoff-layout clean-layout
+	top top-floorplan top-place top-cts top-route top-eco top-final pictures \
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad \
+	check-rules check-rules-tile check-rules-top check-rules-bad signoff-layout clean-layout
 
 all: tile top
 
@@ -98,7 +99,7 @@ $(TILE)/cts.odb $(TILE)/cts.def &: $(TILE)/place.odb $(call stamp,$(TILE_COMMON)
 $(TILE)/route.odb $(TILE)/route.def &: $(TILE)/cts.odb $(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/l1_tile/route.tcl $(ROUTE_HOOK)) $(RULES)
 	$(call run_stage,l1_tile,l1_tile/route,$<,$(REPAIR_CORNERS))
 
-$(TILE)/eco.odb $(TILE)/eco.def &: $(TILE)/route.odb $(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/l1_tile/eco.tcl $(ROUTE_HOOK)) $(RULES)
+$(TILE)/eco.odb $(TILE)/eco.def &: $(TILE)/route.odb $(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/l1_tile/eco.tcl $(ROUTE_HOOK)) $(RULES)
 	$(call run_stage,l1_tile,l1_tile/eco,$<,$(REPAIR_CORNERS))
 
 # GDS: the routed DEF with the cells' layouts; the SRAM has none
@@ -138,19 +139,49 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 SDC_l1_cluster ?= constraints/l1_cluster.func.sdc
 MACRO_LEFS_l1_cluster = $(SRAM_LEF) $(abspath $(TILE)/l1_tile.lef)
 MACRO_LIBS_l1_cluster = $(SRAM_LIB) $(abspath $(TILE)/l1_tile_slow.lib)
+MACRO_LIBS_l1_cluster_FF = $(SRAM_LIB) $(abspath $(TILE)/l1_tile_fast.lib)
 TOP_COMMON := flow/common/setup.tcl flow/l1_cluster/settings.tcl $(SDC_l1_cluster)
+TOP_TILE_VIEWS := $(TILE)/l1_tile.lef $(TILE)/l1_tile_slow.lib $(TILE)/l1_tile_fast.lib
 
-top: top-place
+top: top-final
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final.def $(TOP)/final.gds
 
 $(TOP)/floorplan.odb: $(TILE)/l1_tile.lef $(TILE)/l1_tile_slow.lib $(call stamp,$(TOP_NETLIST) $(TOP_COMMON) \
 		flow/common/scan.tcl flow/l1_cluster/floorplan.tcl flow/l1_cluster/pdn.tcl flow/l1_tile/pin_order.txt) $(RULES)
 	$(call run_stage,l1_cluster,l1_cluster/floorplan,$(TOP_NETLIST))
 
 $(TOP)/place.odb $(TOP)/place.def $(TOP)/scan_chains.txt &: $(TOP)/floorplan.odb \
-		$(call stamp,$(TOP_COMMON) flow/common/scan.tcl flow/common/place.tcl) $(RULES)
-	$(call run_stage,l1_cluster,common/place,$<)
+		$(call stamp,$(TOP_COMMON) flow/common/scan.tcl flow/l1_cluster/place.tcl $(TOP_REPAIR_HOOK)) $(RULES)
+	$(call run_stage,l1_cluster,l1_cluster/place,$<)
+
+$(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/place.odb $(TOP_TILE_VIEWS) \
+		$(call stamp,$(TOP_COMMON) flow/common/clock.tcl flow/l1_cluster/cts.tcl $(TOP_REPAIR_HOOK)) $(RULES)
+	$(call run_stage,l1_cluster,l1_cluster/cts,$<,$(REPAIR_CORNERS))
+
+$(TOP)/route.odb $(TOP)/route.def &: $(TOP)/cts.odb $(TOP_TILE_VIEWS) \
+		$(call stamp,$(TOP_COMMON) flow/common/clock.tcl flow/l1_cluster/route.tcl $(ROUTE_HOOK) $(TOP_REPAIR_HOOK)) $(RULES)
+	$(call run_stage,l1_cluster,l1_cluster/route,$<,$(REPAIR_CORNERS))
+
+$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/route.odb $(TOP_TILE_VIEWS) \
+		$(call stamp,$(TOP_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/l1_cluster/eco.tcl $(ROUTE_HOOK) $(TOP_REPAIR_HOOK)) $(RULES)
+	$(call run_stage,l1_cluster,l1_cluster/eco,$<,$(REPAIR_CORNERS))
+
+# GDS of the top with the tile's own GDS in each tile
+$(TOP)/eco.gds: $(TOP)/eco.def $(TILE)/final.gds scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(abspath $(TILE)/l1_tile.lef)" \
+	  -rd in_def=$< -rd cells="$(SC_GDS) $(abspath $(TILE)/final.gds)" -rd top=l1_cluster -rd allow_empty='fakeram7_.*' \
+	  -rd out=$@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+$(TOP)/final.def: $(TOP)/eco.def
+	cp $< $@
+$(TOP)/final.gds: $(TOP)/eco.gds
+	cp $< $@
 
 # Pictures of the placed levels
 PICTURE_WIDTH ?= 900
@@ -177,23 +208,27 @@ check-floorplan-bad: $(RULES)
 	sh tests/cases/floorplan_bad/run.sh $(RULES)
 
 # Manufacturability rules on the finished levels, and on a bad case that must fail
-check-rules: check-rules-tile
+check-rules: check-rules-tile check-rules-top
 
 check-rules-tile: $(TILE)/final.def $(RULES)
 	python3 scripts/check_rules.py --level l1_tile --def $(TILE)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) \
 	  --rules $(RULES) --report $(TILE)/rules_report.txt
 
+check-rules-top: $(TOP)/final.def $(TILE)/l1_tile.lef $(RULES)
+	python3 scripts/check_rules.py --level l1_cluster --def $(TOP)/final.def \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(TILE)/l1_tile.lef --rules $(RULES) --report $(TOP)/rules_report.txt
+
 check-rules-bad: $(RULES)
 	sh tests/cases/rules_bad/run.sh $(RULES)
 
 # Every level from its netlist to GDS and views, for sign-off
-signoff-layout: tile-final tile-views check-rules-tile
+signoff-layout: tile-final tile-views check-rules-tile top-final check-rules-top
 
 clean-layout:
 	rm -rf $(TILE)/*.odb $(TILE)/*.def $(TILE)/*.gds $(TOP)/*.odb $(TOP)/*.def
 
 $(foreach file,$(sort scripts/make_rules.py $(TECH_LEF) $(SC_LEFS) $(MAKE_TRACKS) $(TILE_NETLIST) $(TOP_NETLIST) \
-	$(TILE_COMMON) $(TOP_COMMON) $(wildcard flow/*/*.tcl) flow/l1_tile/pin_order.txt $(ROUTE_HOOK)),$(eval $(call track,$(file))))
+	$(TILE_COMMON) $(TOP_COMMON) $(wildcard flow/*/*.tcl) flow/l1_tile/pin_order.txt $(ROUTE_HOOK) $(TOP_REPAIR_HOOK)),$(eval $(call track,$(file))))
 
 # Placement gate of CI, on the placed tile
 gate-tile: $(TILE)/place.odb

@@ -27,8 +27,8 @@ Size
 ~~~~
 
 The tile is square and sized at 47% starting utilization, counting cells and
-SRAMs over the core. Synthesis gives 2,701 um2 of cells and the 16 SRAMs take
-5,618 um2, so the core needs 8,319 / 0.47 = 17,700 um2, or 133.0 um a side.
+SRAMs over the core. Synthesis gives 2,706 um2 of cells and the 16 SRAMs take
+5,618 um2, so the core needs 8,324 / 0.47 = 17,710 um2, or 133.1 um a side.
 With a core margin of 1.08 um the die is snapped up to whole steps of
 0.432 um in x and 2.16 um in y, which keeps rows, M4 and M5 tracks and the
 SRAM pins on grid:
@@ -39,13 +39,13 @@ SRAM pins on grid:
    * - Item
      - Value
    * - Die
-     - 135.216 x 136.080 um
+     - 135.648 x 136.080 um
    * - Core
-     - 133.056 x 133.920 um (1.08 um margin)
+     - 133.488 x 133.920 um (1.08 um margin)
    * - Utilization at the floorplan
-     - 46.7%
+     - 46.6%
    * - Utilization after scan and repair
-     - 51.1%
+     - 53.4%
 
 SRAM rows
 ~~~~~~~~~
@@ -156,7 +156,7 @@ and the M5 pitch together), which keeps the tile pins on the top's tracks:
    * - Item
      - Value
    * - Die
-     - 572.400 x 296.460 um
+     - 572.832 x 296.460 um
    * - Tile origins, x
      - 11.520 um plus k x 139.776 um, k = 0 to 3
    * - North row (tiles 0 to 3, as drawn)
@@ -170,19 +170,19 @@ and the M5 pitch together), which keeps the tile pins on the top's tracks:
    * - North and south channels (port buffers)
      - 6.48 and 5.94 um
    * - Gaps between tiles
-     - 4.56 um
+     - 4.128 um
    * - East channel
-     - 6.34 um
+     - 6.336 um
 
 Core pins sit on the north edge (cores 0 to 31) and the south edge (cores 32
 to 63), each straight across the channel from its pin on the tile, on M5. All
 other ports enter on the west edge on M4, from north to south: APB,
 ``pclk`` and ``presetn``, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``,
-the host port, then the scan ports. The top's own cells take 13% of the
+the host port, then the scan ports. The top's own cells take 14% of the
 channel area after placement.
 
 The top has M1 and M2 rails in the channels and M5 straps there at a pitch of
-1.536 um. That pitch puts a VDD and VSS pair into each 4.56 um gap between
+1.536 um. That pitch puts a VDD and VSS pair into each 4.128 um gap between
 tiles, and the straps use the same landing tracks as the tiles. Over
 everything lies a mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical)
 at a pitch of 20.48 um, VDD and VSS 10.24 um apart. The M9 straps are the
@@ -253,8 +253,8 @@ Placement results
 -----------------
 
 Timing is at the slow corner with the functional constraints, ideal clocks
-and placement parasitics. The top reads the placed tile's timing view, which
-has no clock tree yet.
+and placement parasitics. The top reads the timing view of the routed tile
+of run ``t10``, which carries the tile's own clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -268,15 +268,23 @@ has no clock tree yet.
      - 0 ps
      - reset-gated outputs (``init_req_valid``), met by 14 ps
    * - ``l1_cluster``
-     - -53 ps
-     - -93 ps
-     - tile 0's ``tgt_rsp_id`` through the response arbitration of the
-       cluster crossbar to a destination arbiter
+     - -290.0 ps
+     - -607 ps
+     - host response registers to their outputs on the west edge
 
-At the top the placer spreads the cluster crossbar's response buffers from
-the spine into the north and south channels and the gaps, and the longest
-response paths then cross about 120 um of wire. A target density of 0.75
-keeps more of the crossbar on the spine than 0.55 did (-170 ps).
+At the top the placer spreads the cluster crossbar from the spine into the gaps and the north and
+south channels, but that is not what costs time there. Fenced into the
+spine, the crossbar got worse, because repair buffers on wires over the
+tiles had to be legalized far into the spine. What mattered was the price
+of area in repair: at the default, small cells drove 20 to 25 fF of spine
+wire and the response arbitration missed by 132.5 ps. The top's stages now
+repair at 20% of area for 1% of period, and on the tile of ``t10`` the
+response paths met by 38 ps or more after placement
+(``runs/top_placement.rst``). With the registered host outputs of the
+present RTL, the placer puts the host response registers in the south
+channel, far from their pins, and the repair of the clock tree stage brings
+these paths back (``doc/top_layout.rst``). A target
+density of 0.75 keeps more of the crossbar on the spine than 0.55 did.
 
 Checks
 ------

@@ -31,28 +31,29 @@ registers' spread.
      - Mean
      - Latest
    * - SS
-     - 3,565 registers
-     - 238
-     - 255
-     - 277
+     - 3,574 registers
+     - 222
+     - 232
+     - 251
    * - SS
      - 16 SRAMs
-     - 252
-     - 261
-     - 282
+     - 233
+     - 237
+     - 243
    * - FF
-     - 3,565 registers
-     - 156
-     - 169
-     - 190
+     - 3,574 registers
+     - 146
+     - 154
+     - 173
 
-The tile's part is thus about 255 ps. The block allows 590 ps from its clock
-pin to every register and SRAM, so the top has 590 - 282 = 308 ps at SS to
-bring ``clk`` from the west pin to the farthest tile's clock pin. Skew across
-the hierarchy may be 100 ps, of which the tile takes 44 ps (registers and
-SRAMs together), so the top must deliver the eight tile clock pins within
-about 55 ps of each other and place its own registers' mean within that
-window.
+The tile's part is thus about 232 ps (255 ps in ``t10``). The block allows
+590 ps from its clock pin to every register and SRAM, so the top has
+590 - 251 = 339 ps at SS to bring ``clk`` from the west pin to the farthest
+tile's clock pin. Skew across the hierarchy may be 100 ps, of which the tile
+takes 29 ps (registers and SRAMs together), so the top must deliver the
+eight tile clock pins within about 55 ps of each other and place its own
+registers' mean within that window. The top reads the tile's part from the
+timing view, not from this table.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that every port budget counts from the new mean register arrival.
@@ -88,9 +89,53 @@ kit has no diode cell to repair with.
 Change round
 ------------
 
-``flow/l1_tile/eco.tcl`` takes the routed database, extracts it, removes the
-fill, repairs design rules, setup and hold once more, legalizes, fills again
-and routes what changed. The final DEF and GDS come from this round.
+``flow/l1_tile/eco.tcl`` takes the routed database and extracts it at both
+corners. Where setup misses, hold misses its 5 ps margin or a slew, load or
+fanout limit is broken, it removes the fill and repairs design rules, setup,
+hold and setup again on the extracted wires. Every cell that the repairs
+left alone is locked while the new and resized cells are legalized, so the
+routes of the rest stay. An incremental global route, fill and a detailed
+route of the changed nets follow. The stage stops if the router leaves a
+violation or the antenna check finds a fault. ``flow/common/eco.tcl`` holds
+these steps, which the top's change round shares.
+
+On the routed tile of ``t10`` the round sized 355 cells, added 647 hold
+buffers and one buffer for slew, and the detailed route of the changed nets
+ended clean after 3 s. On ``t11`` it sized 92 cells and added 252 hold
+buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Slew, load and fanout violators
+   * - ``t10``
+     - routed
+     - -27.1
+     - 3.5
+     - 10
+   * - ``t10``
+     - after the change round
+     - -27.8
+     - 8.0
+     - 0
+   * - ``t11``
+     - routed
+     - -7.2
+     - 6.6
+     - 0
+   * - ``t11``
+     - after the change round
+     - -8.4
+     - 8.8
+     - 0
+
+On both tiles setup ends about 1 ps worse than routed. What misses in ``t11`` is ``tgt_req_valid`` into the enable of the ``tgt``
+data clock gate and two bits of the skid buffer, by 8.4 ps at most. The
+final DEF and GDS come from this round.
 
 Hand-off
 --------

@@ -74,7 +74,9 @@ hold at the top checks the whole path. With 0 there, the 150 ps that the
 tile keeps for setup had to hold about 65 ps of hold buffers as well, and
 the repairs traded one miss for the other.
 
-Scan ports take the core ports' budget in functional mode. In shift mode
+Scan ports carry data only in shift mode. In functional mode the tile's
+take the core ports' budget, and the block's get 200 ps outside, because
+the ends of the tiles' chains lie up to 450 um from the west edge. In shift mode
 every port of both levels has 2 ns of the 10 ns period, and the tile's
 crossbar inputs keep their earliest arrival of 60 ps.
 

@@ -1,12 +1,12 @@
 Layout runs
 ===========
 
-One row for each run that decided something. Setup is at the slow corner
-(SS), hold at the worst of SS and FF, both with the functional constraints
-and in ps. Overflow is the global router's count of overfull gcell edges,
-DRC the detailed router's markers at its end, and area the cells and SRAMs
-of the tile. Records with the reports, diagnosis and fix are beside this
-file.
+One row for each run that decided something, ``t`` for the tile and ``c``
+for the top. Setup is at the slow corner (SS), hold at the worst of SS and
+FF, both with the functional constraints and in ps. Overflow is the global
+router's count of overfull gcell edges, DRC the detailed router's markers at
+its end, and area the cells and SRAMs of the tile, or the top's own cells.
+Records with the reports, diagnosis and fix are beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,93 @@ file.
      - 0
      - 9,611
      - ``tile_timing.rst``
+   * - ``t11``
+     - RTL of the registered ready and valid outputs; change round as a scripted stage
+     - change round, GDS, views
+     - -8.4
+     - -17
+     - 8.8
+     - 0
+     - 0
+     - 9,546
+     - ``doc/tile_layout.rst`` (change round)
+   * - ``c1``
+     - top placed on the views of ``t10``
+     - placement
+     - -132.5
+     - -335
+     -
+     -
+     -
+     - 2,334
+     - ``top_placement.rst``
+   * - ``c2``
+     - crossbar fenced into the spine and the west channel (best of four variants)
+     - placement
+     - -225.0
+     - -17,365
+     -
+     -
+     -
+     -
+     - ``top_placement.rst``
+   * - ``c3``
+     - repair at 20% of area for 1% of period
+     - placement
+     - -74.7
+     - -119
+     -
+     -
+     -
+     - 2,377
+     - ``top_placement.rst``
+   * - ``c4``
+     - clock tree and routing
+     - global route, stopped
+     - -257.8 (global route)
+     - -90,530
+     - -52.2
+     - 193
+     -
+     -
+     - ``top_clock_route.rst``
+   * - ``c5``
+     - no crosstalk buffers over the tiles
+     - change round, GDS, rule check
+     - -15.2
+     - -108
+     - 7.8
+     - 0
+     - 0
+     - 3,769
+     - ``top_clock_route.rst``; 32,306 cells, over the ceiling of 30,000
+   * - ``c6``
+     - tile clock pins aimed at the top's registers; hold repaired on extracted wires only
+     - detailed route, stalled
+     - -150.8 (global route)
+     - -9,895
+     -
+     - 0
+     - 13,575
+     -
+     - ``top_clock_route.rst``
+   * - ``c7``
+     - RTL of the registered ready and valid outputs on tile ``t11``; a buffer on every port
+     - change round, GDS, rule check
+     - -17.6
+     - -38
+     - 6.1
+     - 0
+     - 0
+     - 3,381
+     - ``top_clock_route.rst``; 27,497 cells
+   * - ``c8``
+     - tile tree read from the tile's view, offset 20 ps
+     - change round, GDS, rule check
+     - -16.4
+     - -22
+     - 8.8
+     - 0
+     - 0
+     - 3,359
+     - ``top_clock_route.rst``; 28,221 cells

@@ -27,12 +27,15 @@ def main():
     if top_cell is None:
         sys.exit(f"stream_gds: {in_def} has no cell {top}")
 
-    # Cells come from their GDS, vias stay as the DEF drew them
+    # Cells come from their GDS, vias stay as the DEF drew them. A block's GDS brings the kit's cells
+    # again; a later file replaces a cell rather than adding its shapes a second time.
     for cell in layout.each_cell():
         if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    replace = pya.LoadLayoutOptions()
+    replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     for path in cells.split():
-        layout.read(path)
+        layout.read(path, replace)
 
     result = pya.Layout()
     result.dbu = layout.dbu

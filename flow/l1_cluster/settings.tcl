@@ -50,3 +50,28 @@ set chain_length {400 600}
 
 # Placement
 set place_density 0.75
+
+# Clock tree: the eight tile clock pins within this window of each other (ps)
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_wire_layer M7
+set tile_clock_window 55
+
+# Tile pins: the offset on top of balance, and the delay buffers that bring each pin there
+set tile_clock_offset 20
+set tile_clock_buffer BUFx4_ASAP7_75t_SL
+set tile_clock_step 20
+set tile_clock_stages_max 6
+
+# Repair (ps)
+set hold_margin 5
+
+# Global routing capacity taken off each layer
+set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+
+# Fill, placed ahead of detailed routing because the decaps carry M1 shapes
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${master}_ASAP7_75t_$flavour }
+}

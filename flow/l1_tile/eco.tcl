@@ -1,9 +1,10 @@
-# l1_tile change on the routed database: the last setup, hold and slew repairs, rerouted in place
+# l1_tile change round on the routed database: the last setup, hold and slew repairs, rerouted in place
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(RULES_TCL)
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/eco.tcl
 
 set_routing_layers -signal $signal_layers -clock $rules_clock_layers($design)
 set_placement_padding -masters $rules_padded_masters -left 1 -right 1
@@ -12,51 +13,37 @@ set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 if {[info exists ::env(ROUTE_HOOK)]} { source $::env(ROUTE_HOOK) }
 
 set reports [file normalize $::env(REPORTS_DIR)]
+set report $reports/eco_timing.rpt
 
 # Timing of the routed tile
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco_start.spef
-read_spef $results/eco_start.spef
-
-# Port budgets count from the mean clock arrival on the extracted wires
-read_sdc $::env(SDC_FILE)
-set report $reports/eco_timing.rpt
+read_routed_parasitics $results/eco_start.spef
+set before [eco_figures]
 set out [open $report w]
-puts $out "Before the change"
 report_clock_arrivals clk $corners $out
+write_eco_figures $out "routed" $before
 close $out
-report_wns -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "routed:\n[exec grep -E {^wns|^tns|^worst} $report]"
+write_eco_figures stdout "routed" $before
 
-# Repair, with the fill out of the way
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Change round, only where something misses
+lassign $before setup hold limits
+if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
+    eco_round $block $reports $fill_cells $hold_margin
+} else {
+    puts "change round: nothing to repair"
+}
 
 write_db $results/eco.odb
 write_def $results/eco.def
 
 # Timing after the change
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/eco.spef
-read_spef $results/eco.spef
-read_sdc $::env(SDC_FILE)
+read_routed_parasitics $results/eco.spef
+set after [eco_figures]
 set out [open $report a]
-puts $out "\nAfter the change"
+puts $out ""
 report_clock_arrivals clk $corners $out
+write_eco_figures $out "routed" $before
+write_eco_figures $out "after the change" $after
 close $out
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
@@ -67,4 +54,4 @@ report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
-puts "after the change:\n[exec grep -E {^wns|^tns|^worst|^Design} $report | tail -4]"
+write_eco_figures stdout "after the change" $after
