@@ -40,14 +40,16 @@ budget pclk input [get_ports -filter "direction == input" apb_*] 5000
 budget pclk output [get_ports -filter "direction == output" apb_*] 5000
 
 # Scan ports, unused in this mode; chain 69 is the pclk chain
+# They carry data only in shift mode, where each has 2 ns. Here they only need a bound, so the tester's side
+# gets 200 ps and the chain ends, which lie up to 450 um from the west edge, keep the rest of the cycle.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 69} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-budget clk input [get_ports $clk_scan_in] 470
-budget clk output [get_ports $clk_scan_out] 470
+budget clk input [get_ports $clk_scan_in] 200
+budget clk output [get_ports $clk_scan_out] 200
 budget pclk input [get_ports {scan_in[69]}] 5000
 budget pclk output [get_ports {scan_out[69]}] 5000
 
