@@ -1,4 +1,4 @@
-include = "signoff/l1_cluster.limits.toml"
+include = ["signoff/l1_cluster.limits.toml", "signoff/l1_cluster.power.toml"]
 design = "design.json"
 
 # The tile's views from its layout; an early run may point them at another build (-D tile=...).
