@@ -249,3 +249,4 @@ include scripts/checks.mk
 # Supply feed points of the top for the drop analysis, from its M9 straps
 power-sources: $(TOP)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/l1_cluster.power.toml
+include scripts/views.mk

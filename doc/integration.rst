@@ -53,7 +53,35 @@ with the netlist.
 Hand-off views
 --------------
 
-``make views`` writes, for the block and for the tile, the GDS, the LEF
-abstract, Liberty for the slow and fast corners, the netlist, SPEF and the
-SDC of each mode under ``build/``. Views that rest on the typical-only
-Liberty of the SRAM macro are estimates at the slow and fast corners.
+``make views`` writes the views of each level into ``build/views/NAME/``,
+where NAME is ``l1_cluster`` for the block and ``l1_tile`` for the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - The final layout, as the flow streamed it
+   * - ``NAME.lef``
+     - The abstract. The block's is written from its final database, and
+       the tile's is the one that the block was built with
+   * - ``NAME.v``
+     - The final netlist, with the scan chains
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing views at the SS, TT and FF corners
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - Parasitics extracted from the final layout
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - The constraints of the functional and the shift mode
+
+Each timing view is written in a run that loads its corner alone, from the
+functional constraints without their input driving cells, because the view
+would otherwise count the driver into every arc. The block's views time each
+tile by the tile's view of the same corner. The kit has one set of
+extraction rules, so the three SPEF files of a level hold the same
+parasitics, each extracted in its own corner's run. Views that rest on the
+typical-only Liberty of the SRAM macro are estimates at the slow and fast
+corners. The SDC files take the mean clock arrival, from which the port
+budgets count, from a procedure that comes with the sign-off command, so
+they can only be read where that command is installed.

@@ -18,10 +18,10 @@ latest_odb = $(lastword $(wildcard $(1)/place.odb $(1)/cts.odb $(1)/route.odb))
 latest_def = $(lastword $(wildcard $(1)/place.def $(1)/cts.def $(1)/route.def $(1)/final.def))
 stage_of = $(basename $(notdir $(call latest_odb,$(1))))
 
-.PHONY: checks flat-timing clock-levels utilization vt-mix channels xcheck \
-	checks-bad flat-timing-bad clock-levels-bad utilization-bad vt-mix-bad channels-bad xcheck-bad
+.PHONY: checks flat-timing clock-levels utilization vt-mix channels xcheck scan-shift \
+	checks-bad flat-timing-bad clock-levels-bad utilization-bad vt-mix-bad channels-bad xcheck-bad scan-shift-bad
 
-CHECK_TARGETS := flat-timing clock-levels utilization vt-mix channels xcheck
+CHECK_TARGETS := flat-timing clock-levels utilization vt-mix channels xcheck scan-shift
 BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 # Every check, whatever the others give, then one line each
@@ -135,6 +135,44 @@ xcheck:
 	else sed -i '1i FAIL: unknown control outputs or no result' $(CHECKS)/xcheck.txt; status=1; fi; \
 	cat $(CHECKS)/xcheck.txt; exit $$status
 
+# Scan shift through every chain of each level's final netlist, in the simulator with the kit's cell models.
+# The kit models the RVT cells only, so the LVT and SLVT ones are renamed copies made at run time.
+SCAN := $(CHECKS)/scan-shift
+SCAN_TILE_NETLIST ?= $(CHECK_TILE)/l1_tile.v
+SCAN_TOP_NETLIST ?= $(CHECK_TOP)/eco.v
+SCAN_CELL_DIR := $(CHECK_PLATFORM)/verilog/stdcell
+SCAN_KIT_MODELS := $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(SCAN_CELL_DIR)/empty.v
+SCAN_VT_MODELS := $(foreach vt,L SL,$(addprefix $(SCAN)/cells/$(vt)_,$(notdir $(SCAN_KIT_MODELS))))
+
+scan_models = mkdir -p $(SCAN)/cells; \
+  for vt in L SL; do for model in $(SCAN_KIT_MODELS); do \
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SCAN)/cells/$${vt}_$$(basename $$model) || exit 1; \
+  done; done;
+
+# $(1) name of the run, $(2) netlists, $(3) options of the preparation. The run passes only on its PASS line.
+scan_run = test -n "$(SIM)" || { echo "FAIL: no simulator (SIM is not set)"; exit 1; }; \
+  python3 scripts/scan_shift.py --out $(SCAN)/$(1) $(3) > $(SCAN)/$(1).log 2>&1 \
+  && $(SIM) $(2) models/fakeram7_256x32.sv scripts/scan_shift_tb.sv -I $(SCAN)/$(1) \
+    $(call sim_top,scan_shift_tb,$(SCAN_KIT_MODELS) $(SCAN_VT_MODELS)) >> $(SCAN)/$(1).log 2>&1 \
+  && grep -q '^scan-shift: PASS' $(SCAN)/$(1).log
+
+scan_level = echo "$(1): $(2)"; grep -h '^chain \|^scan-shift:' $(SCAN)/$(1).log || tail -5 $(SCAN)/$(1).log; echo;
+
+scan-shift:
+	@mkdir -p $(SCAN)
+	@rm -f $(CHECKS)/scan-shift.txt
+	@$(scan_models) failed=0; \
+	$(call scan_run,l1_tile,$(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST) --listing $(CHECK_TILE)/scan_chains.txt) \
+	  || failed=1; \
+	$(call scan_run,l1_cluster,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST),--netlist $(SCAN_TOP_NETLIST) \
+	  --listing $(CHECK_TOP)/scan_chains.txt --tile-netlist $(SCAN_TILE_NETLIST) --tile-listing $(CHECK_TILE)/scan_chains.txt) \
+	  || failed=1; \
+	if [ $$failed = 0 ]; then verdict="PASS: every chain of both levels shifts the pattern at its listed length"; \
+	else verdict="FAIL: a chain differs from its listing, or no result (see $(SCAN))"; fi; \
+	{ echo "$$verdict"; echo; $(call scan_level,l1_tile,$(SCAN_TILE_NETLIST)) \
+	  $(call scan_level,l1_cluster,$(SCAN_TOP_NETLIST) with $(SCAN_TILE_NETLIST)) } > $(CHECKS)/scan-shift.txt; \
+	cat $(CHECKS)/scan-shift.txt; exit $$failed
+
 # Each check on an input that must fail, with the reason it must give
 expect_failure = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -5; \
   if [ $$status = 0 ]; then echo "$@: the check passed a bad input"; exit 1; fi; \
@@ -177,3 +215,12 @@ channels-bad:
 xcheck-bad:
 	@mkdir -p $(CHECKS)/bad
 	@$(call expect_failure,$(call xcheck_run,$(shell cat $(BAD)/xcheck_bad/plusargs)),xcheck: control outputs unknown after reset)
+
+# One SI pin of the tile moved back by a stage, in a copy of its final netlist
+SCAN_BAD_NETLIST := $(SCAN)/bad/$(notdir $(SCAN_TILE_NETLIST))
+
+scan-shift-bad:
+	@mkdir -p $(SCAN)
+	@$(call expect_failure,$(scan_models) $(call scan_run,bad,$(SCAN_BAD_NETLIST),--netlist $(SCAN_TILE_NETLIST) \
+	  --listing $(CHECK_TILE)/scan_chains.txt --rewire $(shell grep -v '^#' $(BAD)/scan_shift_bad/rewire)); \
+	  status=$$?; grep -h '^rewired\|^chain \|^scan-shift:' $(SCAN)/bad.log; exit $$status,scan-shift: FAIL in 1 of 8 chains)
