@@ -23,10 +23,10 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-proc budget {clock direction ports max} {
+proc budget {clock direction ports max {min 0}} {
     set outside [at_mean_arrival $clock]
     set_${direction}_delay {*}$outside -max $max $ports
-    set_${direction}_delay {*}$outside -min 0 $ports
+    set_${direction}_delay {*}$outside -min $min $ports
 }
 
 # Ports at a fifth of the tester's period; the resets reach the registers straight from the pins
@@ -36,11 +36,15 @@ for {set chain 0} {$chain < 69} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-budget clk input [get_ports -filter "direction == input" {rst_n core_* host_*}] 2000
+budget clk input [get_ports -filter "direction == input" {core_* host_*}] 2000
 budget clk output [get_ports -filter "direction == output" {core_* host_*}] 2000
 budget clk input [get_ports $clk_scan_in] 2000
 budget clk output [get_ports $clk_scan_out] 2000
-budget pclk input [get_ports -filter "direction == input" {presetn apb_*}] 2000
+budget pclk input [get_ports -filter "direction == input" apb_*] 2000
+# The tester holds both resets inactive while it shifts and changes them only between patterns, at
+# least 50 ps after the clock edge; here they feed the synchronisers' first stages directly.
+budget clk input [get_ports rst_n] 2000 50
+budget pclk input [get_ports presetn] 2000 50
 budget pclk output [get_ports -filter "direction == output" apb_*] 2000
 budget pclk input [get_ports {scan_in[69]}] 2000
 budget pclk output [get_ports {scan_out[69]}] 2000

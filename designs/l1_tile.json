@@ -18,9 +18,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "l1_cluster_tb",
     "files": [
@@ -40,13 +48,36 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=remote",
+      "+test=latency",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=subword",
+      "+test=contention",
+      "+test=mapping",
+      "+test=pressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/l1_ref_model.sv",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/l1_tile.func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/l1_tile.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

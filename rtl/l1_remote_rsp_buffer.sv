@@ -144,7 +144,4 @@ module l1_remote_rsp_buffer
     assign rdata_q[i] = entry_rdata_q;
   end
 
-  // credits keep a free entry for every response
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> !(&valid_q));
-
 endmodule

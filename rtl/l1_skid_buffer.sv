@@ -4,7 +4,8 @@
 // input, or the output with PORT_AT_OUTPUT) drives its ready or valid from a copy register that port_open holds low.
 module l1_skid_buffer #(
   parameter int WIDTH = 8,
-  parameter bit PORT_AT_OUTPUT = 1'b0
+  parameter bit PORT_AT_OUTPUT = 1'b0,
+  parameter bit GATE_DATA = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -84,12 +85,18 @@ module l1_skid_buffer #(
 
   // The gate opens on in_valid rather than on push, to keep ready_q off the enable path from the input. Every load
   // still needs push or spare_valid_q, and after a reset ready_q is low only while the spare entry is in use.
-  l1_clock_gate u_data_gate (
-    .clk_i(clk),
-    .en_i(in_valid | spare_valid_q | !rst_n),
-    .test_en_i(scan_en),
-    .clk_o(data_clk)
-  );
+  // A buffer whose in_valid arrives too late for the gate's enable setup runs its data registers on the free
+  // clock; their own load conditions still hold them.
+  if (GATE_DATA) begin : g_gated
+    l1_clock_gate u_data_gate (
+      .clk_i(clk),
+      .en_i(in_valid | spare_valid_q | !rst_n),
+      .test_en_i(scan_en),
+      .clk_o(data_clk)
+    );
+  end else begin : g_free
+    assign data_clk = clk;
+  end
 
   always_ff @(posedge data_clk) begin
     if (head_from_spare) begin

@@ -129,8 +129,11 @@ module l1_tile
   logic [31:0] tgt_wdata;
   logic [TGT_ID_W-1:0] tgt_id;
 
+  // tgt_req_valid reaches the tile late in the cycle from the cluster crossbar, too late for a clock gate's
+  // enable (-8.7 ps in the routed tile), so this buffer's data registers run on the free clock.
   l1_skid_buffer #(
-    .WIDTH(TGT_WIDTH)
+    .WIDTH(TGT_WIDTH),
+    .GATE_DATA(1'b0)
   ) u_tgt (
     .clk(clk),
     .rst_n(rst_local_n),

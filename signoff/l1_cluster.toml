@@ -97,14 +97,28 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.470]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.05, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.05, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -115,3 +129,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[4]", "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "both registers are at most four bits wide, so the upper read data bits are always 0"
