@@ -65,5 +65,6 @@ set_false_path -hold -from [get_ports presetn]
 # data change only while the other side waits for its synchronised bit, so one clk period bounds them all.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check across the crossing: each bit lands in a two-stage synchroniser or is held stable.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -53,5 +53,6 @@ budget pclk output [get_ports {scan_out[69]}] 2000
 # The clocks are still independent here, so the functional crossing keeps its bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check across the crossing: each bit lands in a two-stage synchroniser or is held stable.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
