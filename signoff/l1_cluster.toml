@@ -41,12 +41,6 @@ modes = ["func"]
 reason = "each reset pin enters a two-stage synchroniser of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req_q*", "u_apb_regs.ack_q*", "u_apb_regs.armed_q*"]
 reason = "request, acknowledge and the clk side's up bit of the APB handshake, each through l1_sync"
