@@ -65,6 +65,8 @@ def def_vias(statement, units):
     words = statement.split()
     name = words[1]
     shapes = defaultdict(list)
+    # The DEF writer puts two spaces before some keywords, so white space is folded first.
+    statement = " ".join(statement.split())
     for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
         shapes[layer].append(tuple(int(value) / units for value in (x1, y1, x2, y2)))
     rule = re.search(r"\+ CUTSIZE (\d+) (\d+) \+ LAYERS (\S+) (\S+) (\S+) \+ CUTSPACING (\d+) (\d+) "

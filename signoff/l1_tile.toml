@@ -183,6 +183,7 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Static drop with every SRAM at its full access rate: 1.5 mW on top of what the workload gives it
+# The workload gives each SRAM 1.43 mW from its Liberty view (run s4); 0.07 mW more brings every SRAM to the
+# 1.5 mW that the drop limit assumes at full access rate.
 [power]
-macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram7_256x32 = 0.07
