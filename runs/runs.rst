@@ -211,3 +211,83 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,359
      - ``top_clock_route.rst``; 28,221 cells
+   * - ``s1``
+     - whole sign-off run of the tile of ``t10``
+     - sign-off, FAIL
+     - -5.9
+     - -6
+     - -33.6 (shift)
+     - 0
+     - 0
+     - 9,416
+     - ``signoff_first.rst``
+   * - ``s2``
+     - whole sign-off run of the tile of ``t11``
+     - sign-off, FAIL
+     - -8.7
+     - -17
+     - 8.5
+     - 0
+     - 0
+     - 9,351
+     - ``signoff_first.rst``
+   * - ``s3``
+     - whole sign-off run of the top of ``c8``
+     - sign-off, FAIL
+     - see ``signoff_first.rst``
+     -
+     - -14.0 (shift)
+     - 0
+     - 0
+     - 3,359
+     - ``signoff_first.rst``
+   * - ``t12``
+     - RTL frozen at ``f95ad09``: ``tgt`` data on the free clock
+     - change round, GDS, views, rule check
+     - 0.0
+     - 0
+     - 10.8
+     - 0
+     - 0
+     - 9,390
+     - ``signoff_first.rst``
+   * - ``c9``
+     - top on ``t12``, scan ports with 200 ps in ``func``
+     - change round, GDS, rule check
+     - -8.4
+     - -11
+     - 6.8
+     - 0
+     - 0
+     - 3,817
+     - ``top_grid_drc.rst``; 32,246 cells
+   * - ``s4``
+     - whole sign-off run of the tile of ``t12``
+     - sign-off, FAIL (mutants)
+     - 7.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 9,390
+     - ``signoff_first.rst``
+   * - ``s5``
+     - whole sign-off run of the top of ``c9``
+     - sign-off, FAIL (ir, drc, electrical)
+     - -15.4
+     - -28
+     - 6.4
+     - 0
+     - 35,501
+     - 3,817
+     - ``top_grid_drc.rst``
+   * - ``s6``
+     - ``s4`` again, each SRAM at 1.5 mW, figures recorded
+     - sign-off, OPEN (mutants)
+     - 7.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 9,390
+     - ``signoff.csv``

@@ -1,0 +1,78 @@
+# psammite-l1: shared L1 memory of a 64-core cluster
+
+`l1_cluster` is the shared, software-managed L1 data memory of one 64-core
+cluster of an AI inference accelerator, on ASAP7 at 850 MHz. It holds 128 KiB
+in 128 SRAM banks (`fakeram7_256x32`) and joins 64 core ports, a host and DMA
+port and an APB configuration port to them, with hybrid address interleaving:
+a configurable sequential region per tile keeps stacks and private data local,
+and all other words are interleaved across the 128 banks. The block is
+hardened as eight identical `l1_tile` partitions (8 cores and 16 banks each)
+under a top that holds the cluster crossbar, the host port and the register
+block, and is closed under the product's manufacturability rules.
+
+![Placed block: two rows of four tiles around the crossbar spine](doc/l1_cluster_placed.png)
+
+**Status: not signed off.** Both levels are routed and have a GDS. The tile's
+whole sign-off run ends SIGNOFF OPEN with one open item (the mutant draw);
+the top's ends with open and failing items, above all the static drop and
+the supply grid's DRC. Every open item stands in `signoff/pending` with its
+figure. The RTL is frozen at commit `f95ad09`; later RTL changes need a
+reason from a report, a review or a failing test.
+
+## Targets and results
+
+The layout figures come from the tile of run `t12` and the top of run `c9`,
+built from commit `f95ad09` with the flow of the commits up to `c5368fe`;
+`runs/runs.rst` lists every layout and sign-off run, and `runs/signoff.csv`
+holds the recorded sign-off figures.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +7.9 ps; top TOP_SETUP; flat across both levels -8.9 ps (host port inputs) | `s6`; `s7`; `make checks` |
+| Hold at FF and SS, 8 ps | slack >= 0 | tile +10.1 ps; top TOP_HOLD; flat +7.2 ps | `s6`; `s7`; `make checks` |
+| `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | `s6`, `s7` |
+| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 538.0 ps at SS, 390 ps at FF | `make checks` (`clock-levels`) |
+| Skew across the hierarchy | <= 100 ps | 67.4 ps at SS | `make checks` (`clock-levels`) |
+| Local requests per cycle, conflict-free | 64 | 64 | bench `workload` |
+| Remote requests per cycle, permutation of tiles | 8 | 8 (uniform random targets: 5.01) | bench `remote` |
+| Local load latency | <= 5 cycles | 4 | bench `latency` |
+| Remote load latency | <= 9 cycles | 8 (host: 6) | bench `latency` |
+| Starting utilization of the tile | 47% | 46.6% (53.6% routed) | `make checks` (`utilization`), `s6` |
+| Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
+| SLVT share | <= 28% of cells | 15.5% of the block (tile 14.1%, top's own 25.3%) | `make checks` (`vt-mix`) |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.32%; top TOP_IR | `s6`; `s7` |
+| Manufacturability rules on the routed database | 0 violations | 0 at both levels (3 of 3 rules) | `make check-rules` |
+| Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
+| Size | about 215,000 cells, 128 SRAMs | 257,238 placed cells (tile 28,124, top's own 32,246) and 128 SRAMs; first synthesis 18,493 per tile | `t12`, `c9` |
+
+The tile's outline is 135.648 x 136.080 um and the block's 572.832 x
+296.460 um, a ratio of 1.93. The design of each level is described in
+`doc/tile_layout.rst` and `doc/top_layout.rst`.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
+| `make tile top` | Both levels from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing and the change round |
+| `make views` | The hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make checks` | The project's own checks beside sign-off |
+| `make signoff` | Both levels rebuilt from a clean checkout, the sign-off command on each, then `make checks` |
+
+The project needs the installed sign-off command `signoff`, OpenROAD and
+OpenSTA, Verilator, KLayout, Python 3 and the ASAP7 platform under
+`$FLOW_HOME`, together with the team's synthesis, place-and-route, simulation
+and equivalence tools, which `tools/README.rst` names with their versions and
+the steps they run. Builds go to `build/`.
+
+## Documents
+
+- `doc/interface.rst`: ports, registers, address map, latencies, contention
+  outcomes and resets, written so that a testbench can be built from it.
+- `doc/plan.rst`: the design plan, with units, pipeline, tile ports and size.
+- `doc/floorplan.rst` and `doc/timing.rst`: floorplan, grid and the derived
+  budgets.
+- `doc/design_review.rst`: the review of the plan and what covers each fault.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/`: the table of runs and the records of those that decided
+  something.
