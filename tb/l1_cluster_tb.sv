@@ -426,11 +426,18 @@ module l1_cluster_tb;
     if (o.alt_word < 0) begin
       if (latency > max_latency[o.path][o.we])
         max_latency[o.path][o.we] = latency;
-      if (exact_latency && latency != path_latency(o.path))
+      if (exact_latency && latency != path_latency(o.path)) begin
+        string what = "load";
+        string path = "host";
+        if (o.we)
+          what = "store";
+        if (o.path == PATH_LOCAL)
+          path = "local";
+        else if (o.path == PATH_REMOTE)
+          path = "remote";
         fail($sformatf("port %0d: %s on the %s path took %0d cycles (accepted at %0d), the spec gives %0d",
-                       port, o.we ? "store" : "load",
-                       o.path == PATH_LOCAL ? "local" : o.path == PATH_REMOTE ? "remote" : "host",
-                       latency, o.accepted, path_latency(o.path)));
+                       port, what, path, latency, o.accepted, path_latency(o.path)));
+      end
       if (o.path == PATH_REMOTE)
         open_remote[port / 8]--;
     end
@@ -1414,17 +1421,28 @@ module l1_cluster_tb;
     random_ids = 1;
     keep_log = 1;
     done_log.delete();
+    // with the region on, half of the shared words lie in it
     foreach (shared[i])
-      shared[i] = make_word(rnd_below(8), rnd_below(16), rnd_below(256));
+      shared[i] = make_word(rnd_below(8), rnd_below(16),
+                            (model.map_en && i % 2 == 0) ? rnd_below(1 << model.region_size) : rnd_below(256));
 
+    foreach (shared[i])
+      push(HOST, 1, addr_of(shared[i]), rnd());
+    drain();
+
+    // the first access of a core to one of its own words is a full-word store
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 30; i++) begin
         int word;
         int kind = rnd_below(100);
         int gap = rnd_below(2) ? 0 : rnd_below(4);
-        if (p != HOST && rnd_below(2) == 0)
+        if (p != HOST && rnd_below(2) == 0) begin
           word = own_word(p, rnd_below(10) < 6 ? p / 8 : rnd_below(8), rnd_below(16), rnd_below(4));
-        else
+          if (!written.exists(word)) begin
+            written[word] = 1;
+            kind = stores;
+          end
+        end else
           word = shared[rnd_below(24)];
         push(p, kind >= stores, addr_of(word), rnd(), kind >= 80 ? sub_be() : 4'hf, gap);
       end

@@ -275,19 +275,24 @@ package l1_ref_model_pkg;
         foreach (allowed[i]) begin
           if (seen === allowed[i])
             match = 1;
-          list = {list, $sformatf("%s%02h", (i == 0) ? "" : "|", allowed[i])};
+          if (i > 0)
+            list = {list, "|"};
+          list = {list, $sformatf("%02h", allowed[i])};
           if (i > 0 && allowed[i] !== allowed[0])
             exact = 0;
         end
         if (open_byte) begin
-          list = {list, (allowed.size() == 0) ? "??" : "|??"};
+          if (allowed.size() > 0)
+            list = {list, "|"};
+          list = {list, "??"};
           unwritten = 1;
-          if (!$isunknown(seen))
-            match = 1;
+          match = 1;
         end
         if (!match)
           ok = 0;
-        candidates = {candidates, (b == 3) ? "" : " ", list};
+        if (b < 3)
+          candidates = {candidates, " "};
+        candidates = {candidates, list};
       end
 
       loads_checked++;
