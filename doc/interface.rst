@@ -290,7 +290,9 @@ round-robin order. The outcome of every contention follows from that:
      - The local one is delivered first. The remote one waits in the tile
        and is delivered at most 3 cycles later than without contention,
        plus one cycle for each older remote response to that core that is
-       still waiting.
+       still waiting. The bound counts from the response's arrival at the
+       tile; a remote request's own wait behind a local request at the head
+       of its port register comes on top.
    * - More than 8 remote requests open from one tile
      - The tile holds back further remote requests (its ports' ready falls
        once their queues fill) until responses return.
