@@ -28,8 +28,8 @@ holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +7.9 ps; top TOP_SETUP; flat across both levels -8.9 ps (host port inputs) | `s6`; `s7`; `make checks` |
-| Hold at FF and SS, 8 ps | slack >= 0 | tile +10.1 ps; top TOP_HOLD; flat +7.2 ps | `s6`; `s7`; `make checks` |
+| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +7.9 ps; top -15.4 ps on 2 endpoints; flat across both levels -8.9 ps (host port inputs) | `s6`; `s5`, `s7`; `make checks` |
+| Hold at FF and SS, 8 ps | slack >= 0 | tile +10.1 ps; top +6.4 ps; flat +7.2 ps | `s6`; `s5`; `make checks` |
 | `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | `s6`, `s7` |
 | Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 538.0 ps at SS, 390 ps at FF | `make checks` (`clock-levels`) |
 | Skew across the hierarchy | <= 100 ps | 67.4 ps at SS | `make checks` (`clock-levels`) |
@@ -40,7 +40,7 @@ holds the recorded sign-off figures.
 | Starting utilization of the tile | 47% | 46.6% (53.6% routed) | `make checks` (`utilization`), `s6` |
 | Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
 | SLVT share | <= 28% of cells | 15.5% of the block (tile 14.1%, top's own 25.3%) | `make checks` (`vt-mix`) |
-| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.32%; top TOP_IR | `s6`; `s7` |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.32%; top 7.69% (VDD), 5.54% (VSS) | `s6`; `s7` |
 | Manufacturability rules on the routed database | 0 violations | 0 at both levels (3 of 3 rules) | `make check-rules` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
 | Size | about 215,000 cells, 128 SRAMs | 257,238 placed cells (tile 28,124, top's own 32,246) and 128 SRAMs; first synthesis 18,493 per tile | `t12`, `c9` |
