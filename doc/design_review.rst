@@ -76,7 +76,8 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - The limit is shared as 0.5% in the tile and 2.5% at the top. The top
        is fed at bump points about 50 um apart, and a grid-only drop run at
        the top comes before routing.
-     - Sign-off drop at both levels; the early grid run of the top
+     - Sign-off drop at both levels (the top misses, see the pending list);
+       the early grid-only run of the top is not yet written
    * - Consecutive byte stores to one word from one core reach half the
        local rate, because each holds its bank for two cycles.
      - medium
