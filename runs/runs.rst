@@ -291,3 +291,13 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 9,390
      - ``signoff.csv``
+   * - ``s7``
+     - ``s5`` again, on the tile's run ``s6``, figures recorded
+     - sign-off, FAIL (ir, drc, electrical)
+     - -15.4
+     - -28
+     - 6.4
+     - 0
+     - 35,501
+     - 3,817
+     - ``top_grid_drc.rst``, ``signoff.csv``

@@ -1,4 +1,24 @@
 name,figure,value
+l1_cluster,bench_host_load_latency,6
+l1_cluster,bench_local_load_latency,4
+l1_cluster,bench_local_requests_per_cycle,64
+l1_cluster,bench_remote_load_latency,8
+l1_cluster,bench_remote_requests_per_cycle,8
+l1_cluster,bench_remote_uniform_requests_per_cycle,5.01
+l1_cluster,bench_subword_stores_per_cycle,0.5
+l1_cluster,cell_area_um2,3816.69
+l1_cluster,core_area_um2,167949
+l1_cluster,die_area_um2,169822
+l1_cluster,excepted_endpoints,102
+l1_cluster,exceptions,16
+l1_cluster,hold_slack_ns,0.006415
+l1_cluster,max_delays_ns,3
+l1_cluster,period_ns,1.176
+l1_cluster,power_mw,313.281
+l1_cluster,setup_slack_ns,-0.015414
+l1_cluster,synth_cells,9965
+l1_cluster,timed_endpoints,24700
+l1_cluster,wire_length_um,704172
 l1_tile,bench_host_load_latency,6
 l1_tile,bench_local_load_latency,4
 l1_tile,bench_local_requests_per_cycle,64
