@@ -316,12 +316,31 @@ that follows and a request can be accepted at edge R+4. ``rst_n`` must stay
 low for at least 4 ``clk`` cycles. During a reset of the ``clk`` domain, APB
 accesses end with ``apb_pslverr`` = 1 and have no effect.
 
+An APB access and a ``clk`` reset can overlap in any phase, and a short reset
+can begin and end while one access is waiting. The outcome is then one of
+these two:
+
+* The access ends with ``apb_pslverr`` = 1 and has no effect, also when the
+  ``clk`` domain has left reset again before the access ends. Until a later
+  access writes them, ``REGION_SIZE`` and ``MAPPING`` keep their reset value
+  of 0.
+* The access ends with ``apb_pslverr`` = 0 and was applied whole, either
+  before the reset began (the reset then returns the registers to 0, as it
+  does after any write) or after the domain left reset.
+
+A write that ends with ``apb_pslverr`` = 1 therefore never changes a register
+that a read after the reset returns. The ``pclk`` side learns that the ``clk``
+domain is up again through a synchroniser, so an access that starts within
+4 ``pclk`` cycles after the domain leaves reset may still end with
+``apb_pslverr`` = 1. Every access ends within 8 ``pclk`` cycles of its access
+phase in any of these cases.
+
 The ``pclk`` domain behaves the same way with ``presetn``: from the third
 ``pclk`` edge after ``presetn`` is first sampled low, ``apb_pready`` is low
 and no access is taken. A reset of ``pclk`` alone leaves the mapping and all
 ``clk`` traffic untouched. An access that is cut by ``presetn`` is applied
 whole or not at all. A reset of ``clk`` alone leaves an APB access in
-progress to end with ``apb_pslverr`` = 1.
+progress to end as set out above.
 
 Test
 ----
