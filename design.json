@@ -20,6 +20,7 @@
     "rtl/l1_response_fifo.sv",
     "rtl/l1_cluster_xbar.sv",
     "rtl/l1_host_port.sv",
+    "rtl/l1_reset_bypass.sv",
     "rtl/l1_reset_stage.sv",
     "rtl/l1_reset_sync.sv",
     "rtl/l1_cluster.sv"

@@ -12,6 +12,11 @@ module l1_reset_stage (
     rst_q <= rst_ni;
   end
 
-  assign rst_no = test_mode ? rst_ni : rst_q;
+  l1_reset_bypass u_bypass (
+    .test_mode   (test_mode),
+    .rst_test_ni (rst_ni),
+    .rst_func_ni (rst_q),
+    .rst_no      (rst_no)
+  );
 
 endmodule

@@ -13,6 +13,11 @@ module l1_reset_sync (
     stages <= {stages[0], rst_ni};
   end
 
-  assign rst_no = test_mode ? rst_ni : stages[1];
+  l1_reset_bypass u_bypass (
+    .test_mode   (test_mode),
+    .rst_test_ni (rst_ni),
+    .rst_func_ni (stages[1]),
+    .rst_no      (rst_no)
+  );
 
 endmodule
