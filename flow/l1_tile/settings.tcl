@@ -37,6 +37,11 @@ set strap_pitch 5.12
 set strap_pair_step 0.512
 set strap_start 2.0
 
+# Supply pins: where the top's M8 straps cross the M5 straps. The top's two tile rows stand
+# 147.96 um apart, 18 of these pitches, so one pin pattern serves both orientations.
+set landing_pitch 8.22
+set landing_height 1.6
+
 # Routing
 set signal_layers M2-M5
 set top_layer M5
