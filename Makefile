@@ -51,7 +51,7 @@ define run_stage
 endef
 
 .PHONY: all rules tile tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-abstract \
-	top top-floorplan top-place top-cts top-route top-eco top-final pictures \
+	top top-floorplan top-place top-cts top-route top-eco top-final top-grid-drop top-grid-drop-bad pictures \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad \
 	check-rules check-rules-tile check-rules-top check-rules-bad signoff-layout clean-layout
 
@@ -182,6 +182,27 @@ $(TOP)/final.def: $(TOP)/eco.def
 	cp $< $@
 $(TOP)/final.gds: $(TOP)/eco.gds
 	cp $< $@
+
+# Static drop of the top's grid before routing, fed at the bumps over its M9 straps, and a case with
+# two bumps in all that must fail
+top-grid-drop: $(TOP)/grid_drop.log
+$(TOP)/grid_sources.toml: $(TOP)/place.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out $@
+$(TOP)/grid_drop.log: export GRID_SOURCES := $(abspath $(TOP)/grid_sources.toml)
+$(TOP)/grid_drop.log: $(TOP)/place.odb $(TOP)/grid_sources.toml $(TOP_TILE_VIEWS) flow/l1_cluster/grid_drop.tcl flow/l1_cluster/settings.tcl
+	$(call run_stage,l1_cluster,l1_cluster/grid_drop,$<)
+	@grep "grid drop" $@
+
+top-grid-drop-bad: export GRID_SOURCES := $(abspath tests/cases/grid_drop_bad/sources.toml)
+top-grid-drop-bad: $(TOP)/place.odb $(TOP_TILE_VIEWS)
+	@if $(MAKE) --no-print-directory top-grid-drop-bad-run > /dev/null 2>&1; then \
+	  echo "top-grid-drop-bad: the drop run passed a grid fed at two bumps"; exit 1; fi
+	@grep "grid drop" $(TOP)/grid_drop.log
+	@rm -f $(TOP)/grid_drop.log
+	@echo "top-grid-drop-bad: the drop run failed as it must"
+
+top-grid-drop-bad-run:
+	$(call run_stage,l1_cluster,l1_cluster/grid_drop,$(TOP)/place.odb)
 
 # Pictures of the placed levels
 PICTURE_WIDTH ?= 900

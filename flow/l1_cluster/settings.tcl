@@ -36,8 +36,17 @@ set channel_strap_width 0.12
 set channel_strap_pitch 1.536
 set channel_strap_pair_step 0.512
 set mesh_width 1.6
-set mesh_pitch 20.48
-set mesh_spacing 8.64
+set m9_pitch 20.48
+set m9_spacing 8.64
+
+# Drop run of the grid before routing: each tile at its own sign-off run's power (s6, with every SRAM at
+# 1.5 mW), against the top's share of the drop limit
+set tile_power_mw 38.4
+set grid_drop_limit 2.5
+set grid_resistance {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
 
 # Routing
 set signal_layers M2-M7
