@@ -60,13 +60,14 @@ proc eco_round {block reports fill_cells hold_margin} {
     remove_fillers
     set masters [cell_masters $block]
     global_route -start_incremental
-    # scan_en is held by case analysis, which would keep the design repair off its tree
-    unset_case_analysis [get_ports scan_en]
+    # scan_en and test_mode are held by case analysis, which would keep the design repair off their trees
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    global setup_margin
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     set changed [legalize_changed $block $masters]
     check_placement -verbose
     global_route -end_incremental

@@ -17,12 +17,12 @@ stitch_scan_chains $block $scan_groups
 buffer_ports -inputs -outputs
 
 # Repair, with the scan nets in place
-# The functional constraints hold scan_en by case analysis, which keeps repair off its net. Lift
-# that for one round so the enable gets a buffer tree of its own.
+# The functional constraints hold scan_en and test_mode by case analysis, which keeps repair off their nets. Lift
+# that for one round so that both get buffer trees of their own.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -34,11 +34,11 @@ puts "global route, before repair:\n[exec grep -E {^wns|^tns|^worst} $report]"
 
 # Repair on the global routes, setup only as in the clock tree stage
 global_route -start_incremental
-# The functional constraints hold scan_en by case analysis, which keeps repair off its net. Lift it for
-# the design repair, so that the enable's tree keeps to the slew limit on the routed wires.
-unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en and test_mode by case analysis, which keeps repair off their nets. Lift it for
+# the design repair, so that their trees keep to the slew limit on the routed wires.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement
 global_route -end_incremental

@@ -75,6 +75,8 @@ set tile_clock_stages_max 6
 
 # Repair (ps)
 set hold_margin 5
+# Setup margin of the change round: sign-off of run c9 read the worst path 7 ps below the flow's figure
+set setup_margin 10
 
 # Global routing capacity taken off each layer
 set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}

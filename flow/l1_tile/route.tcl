@@ -32,11 +32,11 @@ puts "global route, before repair:\n[exec grep -E {^wns|^tns|^worst} $report]"
 
 # Repair on the global routes
 global_route -start_incremental
-# The functional constraints hold scan_en by case analysis, which keeps repair off its net, and the
+# The functional constraints hold scan_en and test_mode by case analysis, which keeps repair off their nets, and the
 # first routed tile left 61 scan enable pins over the slew limit. Lift it for the design repair.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
