@@ -96,10 +96,40 @@ foreach pin [tile_clock_pins] {
         incr added
     }
 }
+
+# Host port input registers to the tiles' register arrival
+# The host budget counts from the block's mean clock arrival, which the tiles' registers set. The tree
+# puts the host port's registers beside the root some 40 to 60 ps earlier, which the top alone does not
+# see but the flat timing of the block does.
+set host_target [expr {$target + $tile_latency}]
+set host_nets {}
+foreach pin [get_pins -of_objects [get_cells -of_objects [get_fanout -flat -endpoints_only \
+        -from [get_ports -filter "direction == input" {host_req_*}]]] -filter "is_register_clock"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    dict lappend host_nets [[$iterm getNet] getName] [get_full_name $pin]
+}
+set host_added 0
+dict for {net_name pins} $host_nets {
+    set iterm [$block findITerm [lindex $pins 0]]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    for {set count 0} {$count < $tile_clock_stages_max} {incr count} {
+        set times [lmap pin $pins { pin_arrival [get_pins $pin] $main_corner }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$host_target - $mean < $tile_clock_step / 2} break
+        insert_buffer -buffer_cell $tile_clock_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+            -buffer_name host_clock_delay -net_name host_clock_delay
+        estimate_parasitics -placement
+        incr host_added
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 puts $out [format "tile pins aimed at %.1f ps at %s (tile tree %.1f ps) with %d delay buffers" $target $main_corner $tile_latency $added]
+puts $out [format "host port registers aimed at %.1f ps on %d clock nets with %d delay buffers" $host_target [dict size $host_nets] $host_added]
 report_clock_arrivals clk $corners $out
 set spreads [report_tile_clocks $corners $out]
 close $out
