@@ -76,8 +76,8 @@ testbench run (``+test=NAME``) or flow run that covers it.
      - The limit is shared as 0.5% in the tile and 2.5% at the top. The top
        is fed at bump points about 50 um apart, and a grid-only drop run at
        the top comes before routing.
-     - Sign-off drop at both levels (the top misses, see the pending list);
-       the early grid-only run of the top is not yet written
+     - Sign-off drop at both levels; ``make top-grid-drop`` on the placed
+       top before routing
    * - Consecutive byte stores to one word from one core reach half the
        local rate, because each holds its bank for two cycles.
      - medium
@@ -104,3 +104,33 @@ address is kept; the request and response networks cannot deadlock; and the
 tile area, outline ratio, pin counts, wiring over the SRAM rows and along
 the spine, channel fill, the one-cycle block crossing (about 720 to 875 ps),
 port input paths and an insertion delay of 470 to 570 ps against 590.
+
+A second review of the plan, again from the requirements and the plan alone,
+found one more case. It held for the plan, whose handshake did not say what
+the ``clk`` side does with a request that is still high when it leaves
+reset. The design already handled it, and the specification now states the
+outcome (Reset in the interface page).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The ``clk`` domain is in reset from 0 to 15 ns while a ``MAPPING``
+       write raises its request at 2 ns, before the ``pclk`` side can see
+       the reset. The access ends with ``PSLVERR`` at 22 ns, but the ``clk``
+       side, up again at 15 ns, still sees the request and writes the
+       mapping, so software is told "no effect" while addresses now reach
+       other words. Long resets hide it, since the request falls before the
+       reset ends.
+     - high
+     - None needed in the RTL. After each reset the ``clk`` side serves
+       nothing until it has seen the request low, and only then reports
+       itself up, so a request that was raised before or during the reset
+       always ends with ``PSLVERR`` and is never applied.
+     - ``reset_clk``: a sweep of short ``clk`` resets over every phase of
+       the handshake, checking each outcome against the interface page
+

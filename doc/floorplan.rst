@@ -130,8 +130,23 @@ Supply
 
 M1 and M2 rails (0.018 um) follow every row. M5 straps 0.12 um wide run the
 full height, VDD and VSS 0.512 um apart, at a pitch of 5.12 um. They cross the
-SRAMs' M4 supply pins and connect to them, and they are the tile's supply
-pins, so the top reaches the tile only from above.
+SRAMs' M4 supply pins and connect to them. The top reaches the tile only from
+above, through stacked vias from its M8 straps.
+
+The tile's supply pins are the pieces of strap under those M8 straps, each
+0.12 by 1.6 um, and nothing else of the straps. Both drop analyses then feed
+the tile where the top's vias really land, so the tile's own drop and the
+top's add up as planned. With pins along the whole strap, the top's analysis
+put each strap's current into the strap's middle, up to 10 um of thin M5 away
+from the nearest via, and read 7.7% of drop (run ``s7``).
+
+Pin rows of VDD and VSS alternate every 4.11 um (the top's M8 pitch of
+8.22 um per net), starting from a VDD row on the tile's horizontal centre line
+at y = 68.04 um. Mirrored about that line the pattern stays the same, so it
+serves the north and the south tiles. Rows whose 1.6 um pin would leave the
+strap are left out, which gives 17 VDD rows (y = 2.28 to 133.80 um) and 16
+VSS rows (y = 6.39 to 129.69 um), 442 and 400 pins. No point of a strap is
+further than 5.4 um from a pin of its net.
 
 The top lands stacked vias on these straps. One M7 track in four is reserved
 over the block for the chip's own routes (period 0.256 um, reserved tracks
@@ -184,12 +199,27 @@ channel area after placement.
 The top has M1 and M2 rails in the channels and M5 straps there at a pitch of
 1.536 um. That pitch puts a VDD and VSS pair into each 4.128 um gap between
 tiles, and the straps use the same landing tracks as the tiles. Over
-everything lies a mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical)
-at a pitch of 20.48 um, VDD and VSS 10.24 um apart. The M9 straps are the
-block's supply pins. Stacked vias join the M8 straps to the tiles' M5 straps
-wherever they cross, 156 for VDD and 182 for VSS on tile 0, with small M6
-and M7 pads. The platform gives M8 and M9 no resistance, so the flow sets
-8.4e-3 and 8.9e-3.
+everything lies a mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical).
+The M8 straps lie on the tiles' pin rows, VDD and VSS 4.11 um apart at a
+pitch of 8.22 um. The two tile rows stand 147.96 um apart, 18 such pitches,
+so one strap set meets the pins of the north and the mirrored south tiles.
+The floorplan takes pitch and phase from the tile's LEF and stops if any
+tile pin lies under no M8 strap of its net. The M9 straps run at a pitch of
+20.48 um, VDD and VSS 10.24 um apart, and are the block's supply pins.
+
+Stacked vias join the M8 straps to the tiles' pins and to the channel straps
+with small M6 and M7 pads, eight cuts a layer at 0.078 um. Larger arrays
+break the kit's deck, whose M6 pads may be at most 0.64 um wide across the
+layer's direction and whose V6 cuts must stand 45 nm apart
+(``runs/top_grid_drc.rst``). The platform gives M8 and M9 no resistance, so
+the flow sets 8.4e-3 and 8.9e-3 for its own wire estimates.
+
+Before routing, ``make top-grid-drop`` analyses the static drop of the placed
+top's grid alone, with every tile at its own run's 38.4 mW and the top's
+cells at an activity of 0.2, fed at the same bump points as the sign-off
+analysis and with the sheet and cut resistances that the sign-off analysis
+takes for the kit. It fails above the top's share of 2.5%. On the placed top
+of run ``c10`` it read 0.92% on VDD and 1.02% on VSS.
 
 Manufacturability rules
 -----------------------
