@@ -61,7 +61,8 @@ set clock_wire_layer M5
 
 # Repair (ps)
 set hold_margin 5
-set setup_margin 0
+# Setup margin of the change round, so that small differences after the final fill and route leave slack
+set setup_margin 5
 
 # Global routing capacity taken off each layer. The SRAM rows block M1 to M4, so horizontal wires
 # only pass in the three bands and the global router is offered every track there.
