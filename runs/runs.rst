@@ -301,3 +301,43 @@ Records with the reports, diagnosis and fix are beside this file.
      - 35,501
      - 3,817
      - ``top_grid_drc.rst``, ``signoff.csv``
+   * - ``t13``
+     - supply pins only where the top's M8 straps land (rows every 4.11 um); RTL with the reset bypass wrapper (top only)
+     - change round, GDS, views
+     - -2.8
+     -
+     - 11.5
+     - 0
+     - 0
+     - 9,577
+     - ``top_supply_pins.rst``
+   * - ``c10``
+     - top on ``t13``: M8 straps on the tiles' pin rows at 8.22 um, stacks of eight cuts at 0.078 um, grid drop run
+     - change round, GDS, grid drop 1.02%
+     - 4.0
+     -
+     - 5.6
+     - 0
+     - 0
+     - 3,798
+     - ``top_supply_pins.rst``
+   * - ``s8``
+     - whole sign-off run of the tile of ``t13``
+     - sign-off, FAIL (electrical: 1 pin at 322 ps on a test_mode net; record)
+     - 1.1
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 9,383
+     - ``top_supply_pins.rst``
+   * - ``s9``
+     - drop and DRC of the top of ``c10`` (``--only ir,drc``)
+     - sign-off, both pass (only the stale pending rows fail)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_supply_pins.rst``
