@@ -6,10 +6,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Channel straps line up with the tiles' own, midway between reserved M7 tracks, so that their
-# stacked vias keep clear of those tracks too.
+# Channel straps: a VDD and VSS pair in the middle of every gap between tiles, and one every channel
+# strap pitch from there. They lie midway between reserved M7 tracks, like the tiles' own, so that
+# their stacked vias keep clear of those tracks too.
 set period $rules_reserved_period
-set first_strap [expr {$rules_landing_offset + ceil(($core_x0 + 1.0 - $rules_landing_offset) / $period - 1e-9) * $period}]
+if {abs($tile_pitch / $channel_strap_pitch - round($tile_pitch / $channel_strap_pitch)) > 1e-6} {
+    error "channel strap pitch $channel_strap_pitch um does not divide the tile pitch $tile_pitch um"
+}
+set gap_centre [expr {$first_x + $tile_width + ($tile_pitch - $tile_width) / 2}]
+set pair_start [expr {$gap_centre - $channel_strap_pair_step / 2}]
+set pair_start [expr {$rules_landing_offset + round(($pair_start - $rules_landing_offset) / $period) * $period}]
+set first_strap [expr {$pair_start - floor(($pair_start - $core_x0 - 1.0) / $channel_strap_pitch) * $channel_strap_pitch}]
 
 # M8 straps follow the tile's supply pins: rows of VDD and VSS pins alternate every half pitch, and
 # each M8 strap lies on one row of every tile in both tile rows.

@@ -33,7 +33,9 @@ set tap_distance 25
 # Supply
 set rail_width 0.018
 set channel_strap_width 0.12
-set channel_strap_pitch 1.536
+# One pair in every gap between tiles (the tile pitch is 26 of these), few enough to leave M5 to the
+# crossbar's wires across the spine
+set channel_strap_pitch 5.376
 set channel_strap_pair_step 0.512
 set mesh_width 1.6
 set m9_pitch 20.48
