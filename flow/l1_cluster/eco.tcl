@@ -27,9 +27,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_eco_figures stdout "routed" $before
 
 # Change round, only where something misses
+# Hold buffers of the earlier stages were sized on estimated wires and clocks. In run c12 four of them,
+# 149 ps at SS, sat on a host input path that then missed setup by 1.1 ps with 60 ps of hold slack
+# left at FF. They all go, and the hold repair on extracted wires puts back those that are needed.
+set stale {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { lappend stale [$inst getName] }
+}
 lassign $before setup hold limits
-if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
-    eco_round $block $reports $fill_cells $hold_margin
+if {$setup < 0 || $hold < $hold_margin || $limits > 0 || [llength $stale]} {
+    eco_round $block $reports $fill_cells $hold_margin $stale
 } else {
     puts "change round: nothing to repair"
 }
