@@ -34,6 +34,33 @@ set stale {}
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { lappend stale [$inst getName] }
 }
+
+# Tile clock pins that the route left late
+# The tree stage balances the tile pins on estimated wires. In run c13 the trunk to the two east tiles
+# came out 35 ps later than the others once extracted, which put the block's latest register at 606 ps
+# (limit 590) and its skew at 103 ps (limit 100). Where a pin ends later than the median of the eight by
+# more than half the delay of the delay buffer that drives it, that buffer comes out.
+set main_corner [lindex $corners 0]
+set tile_pins {}
+foreach cell [get_cells -filter "ref_name == $tile_master" *] {
+    set pin [get_pins -of_objects $cell -filter "name == clk"]
+    lassign [rising_arrival $pin $main_corner] early late
+    dict set tile_pins [get_full_name $cell] [list $pin [expr {($early + $late) / 2}]]
+}
+set times [lsort -real [lmap entry [dict values $tile_pins] { lindex $entry 1 }]]
+set median [expr {([lindex $times [expr {([llength $times] - 1) / 2}]] + [lindex $times [expr {[llength $times] / 2}]]) / 2}]
+dict for {name entry} $tile_pins {
+    lassign $entry pin time
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![string match tile_clock_delay* [get_full_name $driver]]} continue
+    lassign [rising_arrival [get_pins -of_objects $driver -filter "direction == input"] $main_corner] early late
+    set delay [expr {$time - ($early + $late) / 2}]
+    if {$time - $median > $delay / 2} {
+        lappend stale [get_full_name $driver]
+        puts [format "tile pin %s/clk at %.1f ps, median %.1f ps: %s comes out (%.1f ps)" $name $time $median \
+            [get_full_name $driver] $delay]
+    }
+}
 lassign $before setup hold limits
 if {$setup < 0 || $hold < $hold_margin || $limits > 0 || [llength $stale]} {
     eco_round $block $reports $fill_cells $hold_margin $stale
