@@ -196,9 +196,12 @@ other ports enter on the west edge on M4, from north to south: APB,
 the host port, then the scan ports. The top's own cells take 14% of the
 channel area after placement.
 
-The top has M1 and M2 rails in the channels and M5 straps there at a pitch of
-1.536 um. That pitch puts a VDD and VSS pair into each 4.128 um gap between
-tiles, and the straps use the same landing tracks as the tiles. Over
+The top has M1 and M2 rails in the channels and M5 straps there, a VDD and VSS
+pair 0.512 um apart in the middle of each 4.128 um gap between tiles and one
+pair every 5.376 um from there (the tile pitch is 26 of these). The straps use
+the same landing tracks as the tiles. A pitch of 1.536 um took a quarter of
+the M5 tracks in the spine, where the crossbar's wires cross it, and made
+global routing fail in run ``c11``. Over
 everything lies a mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical).
 The M8 straps lie on the tiles' pin rows, VDD and VSS 4.11 um apart at a
 pitch of 8.22 um. The two tile rows stand 147.96 um apart, 18 such pitches,
@@ -219,7 +222,7 @@ top's grid alone, with every tile at its own run's 38.4 mW and the top's
 cells at an activity of 0.2, fed at the same bump points as the sign-off
 analysis and with the sheet and cut resistances that the sign-off analysis
 takes for the kit. It fails above the top's share of 2.5%. On the placed top
-of run ``c10`` it read 0.92% on VDD and 1.02% on VSS.
+of run ``c12`` it read 1.24% on VDD and 1.69% on VSS.
 
 Manufacturability rules
 -----------------------
