@@ -118,11 +118,13 @@ channels:
 	  --report $(CHECKS)/channels.txt
 
 # Four-state check of the control outputs through reset, on the RTL with the SRAM model and the kit's clock gate
+# and reset bypass cells
 XCHECK := tests/cases/xcheck
 XCHECK_FILES = $(shell python3 scripts/design_files.py design.json) models/fakeram7_256x32.sv \
   $(XCHECK)/icg_l.sv $(XCHECK)/l1_cluster_xcheck_tb.sv
 XCHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 xcheck_run = test -n "$(SIM)" || { echo "FAIL: no simulator (SIM is not set)"; exit 1; }; \
   $(SIM) $(XCHECK_FILES) $(call sim_top,l1_cluster_xcheck_tb,$(XCHECK_CELL_MODELS)) $(1)
