@@ -5,7 +5,8 @@ This page follows ``l1_cluster`` from its placement to the GDS. The
 floorplan page covers the outline, the tiles, the pins and the supply. The
 top is built on the finished tile's views (LEF, and Liberty at SS and FF)
 and its GDS. Times are at SS with the functional constraints unless a corner
-is named, and the figures are those of run ``c8`` on tile ``t11``.
+is named. The figures are those of run ``c14`` on tile ``t14`` where a
+table names no other run.
 
 Placement
 ---------
@@ -43,7 +44,7 @@ over more than 55 ps at either corner. Setup is repaired at SS and FF
 together. Hold repair is left to the change round, where the wires are
 extracted.
 
-.. list-table:: Clock arrival (ps) from the block's clock pin
+.. list-table:: Clock arrival (ps) from the block's clock pin, run ``c14``
    :header-rows: 1
 
    * - Stage and corner
@@ -51,42 +52,50 @@ extracted.
      - Tile pins
      - Tile pin spread
    * - tree estimate, SS
-     - 471.5 to 503.5, mean 486.6
-     - 269.2 to 285.7
-     - 16.5
+     - 460.5 to 502.2, mean 476.2
+     - 239.5 to 257.1
+     - 17.5
    * - extracted after the change round, SS
-     - 491.2 to 539.7, mean 522.6
-     - 271.6 to 283.8
-     - 12.2
+     - 464.2 to 514.9, mean 490.9
+     - 247.3 to 272.1
+     - 24.8
    * - extracted after the change round, FF
-     - 344.3 to 392.1, mean 375.0
-     - 199.3 to 207.9
-     - 8.6
+     - 321.2 to 362.6, mean 341.4
+     - 175.3 to 209.9
+     - 34.6
 
-Extraction put the top's registers 36 ps later than the estimate in ``c8``
-and 12 ps later in ``c7`` on the same placement, so the balance holds to
-about 15 ps. Here the tiles' registers end about 14 ps ahead of the top's,
-which the hold repair of the change round takes up. The flat check of
-``make clock-levels`` (``scripts/clock_levels.tcl``), run on the final
-netlists and extracted parasitics of both levels, times the whole
-hierarchy:
+The host port's budget counts from the block's mean clock arrival, which the
+tiles' registers set, but the tree clocks the host port's registers beside
+the root, some 40 to 60 ps earlier. The stage therefore also brings the
+registers that capture ``host_req_*`` to the tiles' register arrival with
+delay buffers on their clock nets (nine on ten nets in ``c14``).
 
-.. list-table:: Clock across the levels, every register and SRAM clock pin
+Once extracted, the trunk to the two east tiles can come out longer than the
+estimate. In ``c13`` their pins ended 36 ps behind the median of the eight,
+and the flat check read 606 ps of latency and 103 ps of skew. The change
+round therefore takes the delay buffer off every tile pin that ends later
+than the median by more than half that buffer's delay (tiles 3 and 7 in
+``c14``). The flat check of ``make clock-levels``
+(``scripts/clock_levels.tcl``), run on the final netlists and extracted
+parasitics of both levels, times the whole hierarchy:
+
+.. list-table:: Clock across the levels, every register and SRAM clock pin, run ``c14``
    :header-rows: 1
 
    * - Corner
      - Latest arrival (ps)
      - Skew (ps)
    * - SS
-     - 578.8 (limit 590)
-     - 50.0 (limit 100)
+     - 584.3 (limit 590)
+     - 82.4 (limit 100)
    * - FF
-     - 419.8
-     - 49.5
+     - 424.0
+     - 76.1
 
-The latest arrival is that of the top's registers, 11 ps inside the limit.
-A later top branch would need the tile pins earlier, which the offset
-cannot give, so a tree that grows must take buffers out of that branch.
+The latest arrival is that of the remote response buffer in tiles 3 and 7,
+6 ps inside the limit. The tile's own tree spreads over about 80 ps from its
+pin, so a later top or a longer tile tree must give up delay buffers in front
+of the tile pins.
 
 Routing
 -------
@@ -96,7 +105,13 @@ track grid leaves out every fourth track, so neither router uses the
 reserved tracks. The stage runs, in this order: global route, design repair
 (with ``scan_en`` free of its case analysis, so that its tree keeps the
 slew limit) and setup repair on the global routes, an incremental route,
-the antenna check, fill and detailed route.
+the antenna check, fill and detailed route. ``test_mode`` is freed from its
+case analysis for the design repair as well, since the reset bypass cells
+hang on it.
+
+The channel straps stand a pair every 5.376 um. At 1.536 um they took a
+quarter of the spine's M5 tracks, and the incremental route after the repair
+on global routes overflowed in the middle of the spine (run ``c11``).
 
 Two settings of the router keep to what the block's limits ask. Repair
 puts no buffers against crosstalk on wires over the tiles, which in the
@@ -116,56 +131,46 @@ Change round
 
 ``flow/l1_cluster/eco.tcl`` runs the steps that the tile's change round
 shares (``flow/common/eco.tcl``): extraction at both corners, repair of
-design rules, setup, hold with a margin of 5 ps and setup again,
-legalization of the new and resized cells only, an incremental global
-route, fill and a detailed route of what changed. It stops on any routing
-violation or antenna fault.
+design rules, setup with a margin of 10 ps, hold with a margin of 5 ps and
+setup again, legalization of the new and resized cells only, an incremental
+global route, fill and a detailed route of what changed. It stops on any
+routing violation or antenna fault. Sign-off read the worst path of ``c9``
+7 ps below the flow, hence the setup margin.
 
-.. list-table:: Run ``c8``
+Before it repairs, the round takes out every hold buffer of the earlier
+stages, which were sized on estimated clocks and wires, and the delay buffers
+of late tile pins. In ``c12`` four such hold buffers (149 ps at SS) sat on a
+host input path that then missed setup by 1.1 ps with 60 ps of hold slack
+left at FF. Every port keeps its buffer through all repairs.
+
+.. list-table:: Run ``c14``
    :header-rows: 1
 
    * - Stage
      - Setup WNS (ps)
      - Setup TNS (ps)
      - Hold WNS (ps)
-     - Cells
    * - placement
-     - -290.0
-     - -607
+     - -102.8
+     - -109
      -
-     - 23,868
-   * - clock tree
-     - -50.8
-     - -156
-     - -12.6
-     - 23,507
    * - global route, after repair
-     - -63.0
-     - -2,515
-     - -2.7
-     -
+     - -147.3
+     - -8,644
+     - -39.0
    * - routed, extracted
-     - -24.6
-     - -48
-     - -7.4
-     - 24,971
+     - -5.0
+     -
+     - -45.4
    * - change round, extracted
-     - -16.4
-     - -22
-     - 8.8
-     - 28,221
+     - 8.5
+     -
+     - 5.5
 
-The change round added 3,249 hold buffers and sized 103 cells; its detailed
-route took 69 s and ended clean. Cells exclude taps and fill, as sign-off
-counts them; the ceiling is 30,000. The global route ended without overflow
-and both detailed routes without violations.
-
-What still misses is the ``scan_out`` of tiles 3 and 7 into the block's
-``scan_out`` ports on the west edge (four endpoints, -16.4 ps at worst),
-which cross
-some 450 um inside the 470 ps that the functional constraints give the scan
-ports. The placement's worst path, the host response registers to their
-outputs, is recovered by the repair of the tree stage.
+The change round took out 121 buffers, added 7,228 hold buffers, mostly at
+the core ports, and sized 472 cells; its detailed route ended clean. The
+layout sign-off of ``c14`` (run ``s13``) passes setup and hold in both modes
+at every corner.
 
 Hand-off
 --------

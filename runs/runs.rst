@@ -341,3 +341,73 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      -
      - ``top_supply_pins.rst``
+   * - ``t14``
+     - repair rounds lift ``test_mode`` as well as ``scan_en``; change round with a 5 ps setup margin
+     - change round, GDS, views
+     - 1.6
+     -
+     - 7.2
+     - 0
+     - 0
+     - 9,526
+     -
+   * - ``c11``
+     - top on ``t14``: host port registers brought to the tiles' register arrival, 10 ps setup margin in the change round
+     - global route, FAIL (GRT-0232 after the repair on its wires)
+     - -336.9 (global route)
+     - -60,490
+     - -27.4
+     - 22,068
+     -
+     -
+     - ``top_supply_pins.rst``
+   * - ``c12``
+     - channel straps every 5.376 um instead of 1.536 um
+     - change round, GDS, grid drop 1.69%
+     - 0.2
+     -
+     - 4.6
+     - 0
+     - 0
+     - 4,445
+     - ``top_supply_pins.rst``
+   * - ``s10``
+     - sign-off of the tile of ``t14`` without the bench's checks (``--only`` the layout, timing and logic checks)
+     - sign-off, 21 pass
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 9,526
+     - ``top_supply_pins.rst``
+   * - ``s11``
+     - the same on the top of ``c12``
+     - sign-off, OPEN (setup -1.1 ps on a host input; two ports without a buffer)
+     - -1.1
+     - -1
+     -
+     - 0
+     -
+     - 4,445
+     - ``top_closure.rst``
+   * - ``c13``
+     - every port keeps its buffer; the change round takes out the 119 hold buffers of earlier stages
+     - change round, GDS, grid drop 1.31%
+     - 9.6
+     -
+     - 6.0
+     - 0
+     - 0
+     - 4,240
+     - ``top_closure.rst``
+   * - ``c14``
+     - the change round takes the delay buffer off tile pins 3 and 7, 36 ps behind the median once extracted
+     - change round, GDS
+     - 8.5
+     -
+     - 5.5
+     - 0
+     - 0
+     - 4,251
+     - ``top_closure.rst``
