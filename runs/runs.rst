@@ -411,3 +411,43 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 4,251
      - ``top_closure.rst``
+   * - ``s12``
+     - layout sign-off of the top of ``c13``
+     - stopped before DRC; timing, electrical and crossings pass
+     -
+     -
+     -
+     -
+     -
+     - 4,240
+     - ``top_closure.rst``
+   * - ``s13``
+     - layout sign-off of the top of ``c14``
+     - sign-off, 21 of 21 checks pass (``--only``)
+     - 4.4
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 4,251
+     - ``top_closure.rst``
+   * - ``s14``
+     - whole sign-off run of the tile of ``t14``, figures recorded
+     - sign-off, OPEN (mutants)
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 9,526
+     - ``signoff.csv``
+   * - ``s15``
+     - whole sign-off run of the top of ``c14``, figures recorded
+     - sign-off, OPEN (levels); drop 0.43%, mutants 26 of 30
+     - 4.4
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 3,926
+     - ``signoff.csv``

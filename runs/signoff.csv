@@ -6,19 +6,19 @@ l1_cluster,bench_remote_load_latency,8
 l1_cluster,bench_remote_requests_per_cycle,8
 l1_cluster,bench_remote_uniform_requests_per_cycle,5.01
 l1_cluster,bench_subword_stores_per_cycle,0.5
-l1_cluster,cell_area_um2,3816.69
+l1_cluster,cell_area_um2,3925.66
 l1_cluster,core_area_um2,167949
 l1_cluster,die_area_um2,169822
-l1_cluster,excepted_endpoints,102
+l1_cluster,excepted_endpoints,72
 l1_cluster,exceptions,16
-l1_cluster,hold_slack_ns,0.006415
+l1_cluster,hold_slack_ns,0.004035
 l1_cluster,max_delays_ns,3
 l1_cluster,period_ns,1.176
-l1_cluster,power_mw,313.281
-l1_cluster,setup_slack_ns,-0.015414
-l1_cluster,synth_cells,9965
-l1_cluster,timed_endpoints,24700
-l1_cluster,wire_length_um,704172
+l1_cluster,power_mw,6.42686
+l1_cluster,setup_slack_ns,0.004445
+l1_cluster,synth_cells,10017
+l1_cluster,timed_endpoints,24696
+l1_cluster,wire_length_um,729204
 l1_tile,bench_host_load_latency,6
 l1_tile,bench_local_load_latency,4
 l1_tile,bench_local_requests_per_cycle,64
@@ -26,15 +26,15 @@ l1_tile,bench_remote_load_latency,8
 l1_tile,bench_remote_requests_per_cycle,8
 l1_tile,bench_remote_uniform_requests_per_cycle,5.01
 l1_tile,bench_subword_stores_per_cycle,0.5
-l1_tile,cell_area_um2,3772.06
+l1_tile,cell_area_um2,3713.67
 l1_tile,core_area_um2,17876.7
 l1_tile,die_area_um2,18459
 l1_tile,excepted_endpoints,0
 l1_tile,exceptions,4
-l1_tile,hold_slack_ns,0.01013
+l1_tile,hold_slack_ns,0.00904
 l1_tile,period_ns,1.176
-l1_tile,power_mw,38.3725
-l1_tile,setup_slack_ns,0.007927
+l1_tile,power_mw,38.0202
+l1_tile,setup_slack_ns,0.004664
 l1_tile,synth_cells,18786
 l1_tile,timed_endpoints,16542
-l1_tile,wire_length_um,454748
+l1_tile,wire_length_um,460637

@@ -13,37 +13,40 @@ block, and is closed under the product's manufacturability rules.
 ![Placed block: two rows of four tiles around the crossbar spine](doc/l1_cluster_placed.png)
 
 **Status: not signed off.** Both levels are routed and have a GDS. The tile's
-whole sign-off run ends SIGNOFF OPEN with one open item (the mutant draw);
-the top's ends with open and failing items, above all the static drop and
-the supply grid's DRC. Every open item stands in `signoff/pending` with its
-figure. The RTL is frozen at commit `f95ad09`; later RTL changes need a
+whole sign-off run (`s14`) ends SIGNOFF OPEN with one open item, its mutant
+draw. The top's whole run (`s15`) passes every layout, timing, drop and DRC
+check; what stays open is its `levels` check, behind the tile's mutant draw.
+The project's own flat timing across both levels still misses by a few
+picoseconds. Every open item stands in `signoff/pending` with its figure. The
+RTL was frozen at commit `f95ad09`; since then one change went in with its
+reason (the test-mode reset bypass behind a wrapper, commit `98f67b4`, from
+the crossing check of runs `s5` and `s7`), and later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The layout figures come from the tile of run `t12` and the top of run `c9`,
-built from commit `f95ad09` with the flow of the commits up to `c5368fe`;
+The layout figures come from the tile of run `t14` and the top of run `c14`;
 `runs/runs.rst` lists every layout and sign-off run, and `runs/signoff.csv`
-holds the recorded sign-off figures.
+holds the recorded sign-off figures of `s14` and `s15`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +7.9 ps; top -15.4 ps on 2 endpoints; flat across both levels -8.9 ps (host port inputs) | `s6`; `s5`, `s7`; `make checks` |
-| Hold at FF and SS, 8 ps | slack >= 0 | tile +10.1 ps; top +6.4 ps; flat +7.2 ps | `s6`; `s5`; `make checks` |
-| `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | `s6`, `s7` |
-| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 538.0 ps at SS, 390 ps at FF | `make checks` (`clock-levels`) |
-| Skew across the hierarchy | <= 100 ps | 67.4 ps at SS | `make checks` (`clock-levels`) |
+| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +4.7 ps; top +4.4 ps; flat across both levels -2.5 ps (a core port of tile 3) | `s14`; `s15`; `make checks` |
+| Hold at FF and SS, 8 ps | slack >= 0 | tile +9.0 ps; top +4.0 ps; flat -1.3 ps (a core port of tile 2 at FF) | `s14`; `s15`; `make checks` |
+| `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | `s14`, `s15` |
+| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 584.3 ps at SS, 424.0 ps at FF | `make checks` (`clock-levels`) |
+| Skew across the hierarchy | <= 100 ps | 82.4 ps at SS, 76.1 ps at FF | `make checks` (`clock-levels`) |
 | Local requests per cycle, conflict-free | 64 | 64 | bench `workload` |
 | Remote requests per cycle, permutation of tiles | 8 | 8 (uniform random targets: 5.01) | bench `remote` |
 | Local load latency | <= 5 cycles | 4 | bench `latency` |
 | Remote load latency | <= 9 cycles | 8 (host: 6) | bench `latency` |
-| Starting utilization of the tile | 47% | 46.6% (53.6% routed) | `make checks` (`utilization`), `s6` |
+| Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`), `s14` |
 | Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
-| SLVT share | <= 28% of cells | 15.5% of the block (tile 14.1%, top's own 25.3%) | `make checks` (`vt-mix`) |
-| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.32%; top 7.69% (VDD), 5.54% (VSS) | `s6`; `s7` |
+| SLVT share | <= 28% of cells | 16.4% of the block (tile 13.7%, top's own 35.3%) | `make checks` (`vt-mix`) |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.37%; top 0.43%; top's grid before routing 1.31% | `s14`; `s15`; `make top-grid-drop` |
 | Manufacturability rules on the routed database | 0 violations | 0 at both levels (3 of 3 rules) | `make check-rules` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
-| Size | about 215,000 cells, 128 SRAMs | 257,238 placed cells (tile 28,124, top's own 32,246) and 128 SRAMs; first synthesis 18,493 per tile | `t12`, `c9` |
+| Size | about 215,000 cells, 128 SRAMs | 252,520 placed cells (tile 27,540, top's own 32,200) and 128 SRAMs; synthesis 18,786 per tile | `t14`, `c14` |
 
 The tile's outline is 135.648 x 136.080 um and the block's 572.832 x
 296.460 um, a ratio of 1.93. The design of each level is described in
@@ -55,9 +58,10 @@ The tile's outline is 135.648 x 136.080 um and the block's 572.832 x
 |---|---|
 | `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
 | `make tile top` | Both levels from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing and the change round |
+| `make top-grid-drop` | The static drop of the placed top's supply grid at the bump points, before routing (`top-grid-drop-bad` must fail) |
 | `make views` | The hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make checks` | The project's own checks beside sign-off |
-| `make signoff` | Both levels rebuilt from a clean checkout, the sign-off command on each, then `make checks` |
+| `make signoff` | Both levels rebuilt to GDS and views with the rule check and the grid drop run, the sign-off command on each, then `make checks` |
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenSTA, Verilator, KLayout, Python 3 and the ASAP7 platform under
