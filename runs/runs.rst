@@ -429,7 +429,7 @@ Records with the reports, diagnosis and fix are beside this file.
      - 4.0
      - 0
      - 0
-     - 4,251
+     - 3,926
      - ``top_closure.rst``
    * - ``s14``
      - whole sign-off run of the tile of ``t14``, figures recorded
