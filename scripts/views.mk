@@ -66,8 +66,9 @@ $(VIEWS)/l1_cluster/l1_cluster.lef: $(VIEWS)/l1_cluster/l1_cluster_slow.lib
 	@test -s $@ || { echo "$@: the slow corner's run wrote no abstract"; exit 1; }
 
 # Both levels from their sources to GDS and views, with the rule check and the top's grid drop run, then
-# sign-off of each level and the project's own checks. The build stops at its first fault; the three
-# judgements all run, and the target fails if any of them does.
+# sign-off of each level and the project's own checks, the flat ones on the final netlists and extracted
+# parasitics. The build stops at its first fault; the three judgements all run, and the target fails if
+# any of them does.
 # The checks are started through CHECKS_MAKE, because make -n runs every line that names MAKE itself, and
 # the checks' own loop would then overwrite their reports.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
@@ -80,6 +81,7 @@ signoff:
 	@rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_tile.toml -j $(SIGNOFF_JOBS) || echo l1_tile >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_cluster.toml -j $(SIGNOFF_JOBS) || echo l1_cluster >> $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) checks || echo checks >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) checks FLAT_TILE_SPEF=$(TILE)/l1_tile_slow.spef FLAT_TOP_SPEF=$(TOP)/eco.spef \
+	  FLAT_TILE_NETLIST=$(TILE)/l1_tile.v FLAT_TOP_NETLIST=$(TOP)/eco.v || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: no level and no check failed"
