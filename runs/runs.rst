@@ -333,7 +333,7 @@ Records with the reports, diagnosis and fix are beside this file.
      - ``top_supply_pins.rst``
    * - ``s9``
      - drop and DRC of the top of ``c10`` (``--only ir,drc``)
-     - sign-off, both pass (only the stale pending rows fail)
+     - sign-off, both pass (only the stale pending rows fail); the drop counted the top's own 5.2 mW only
      -
      -
      -
@@ -443,11 +443,31 @@ Records with the reports, diagnosis and fix are beside this file.
      - ``signoff.csv``
    * - ``s15``
      - whole sign-off run of the top of ``c14``, figures recorded
-     - sign-off, OPEN (levels); drop 0.43%, mutants 26 of 30
+     - sign-off, OPEN (levels); mutants 26 of 30; its drop of 0.43% counted the top's own 6.4 mW only, since the tile's run on the same GDS had not ended
      - 4.4
      - 0
      - 4.0
      - 0
      - 0
      - 3,926
+     - ``signoff.csv``
+   * - ``s16``
+     - ``make signoff`` from a clean checkout of ``dead6db``: both levels rebuilt to GDS and views in 51.5 min, with the rule check, the grid drop run, sign-off and the own checks
+     - tile OPEN (mutants, record 21 of 21); top FAIL (record: power 310.6 mW against the 6.4 mW that ``s15`` wrote) and OPEN (levels); flat timing fails
+     - 4.4
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 3,926
+     - ``signoff.csv``
+   * - ``s17``
+     - power and drop of the top of ``c14`` again, with the tile's run ``s14`` in place, recording the power
+     - sign-off, both pass: 310.6 mW, drop 0.68% VDD and 1.05% VSS
+     -
+     -
+     -
+     -
+     -
+     -
      - ``signoff.csv``

@@ -14,7 +14,7 @@ l1_cluster,exceptions,16
 l1_cluster,hold_slack_ns,0.004035
 l1_cluster,max_delays_ns,3
 l1_cluster,period_ns,1.176
-l1_cluster,power_mw,6.42686
+l1_cluster,power_mw,310.589
 l1_cluster,setup_slack_ns,0.004445
 l1_cluster,synth_cells,10017
 l1_cluster,timed_endpoints,24696

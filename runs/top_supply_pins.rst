@@ -38,13 +38,20 @@ carries about 0.12 mA, so the fewer cuts cost little.
      - 0.31% / 0.44%
    * - Top drop, VDD / VSS (limit 2.5%)
      - 7.69% / 5.54%
-     - 0.29% / 0.20%
+     - 0.29% / 0.20%, top's own 5.2 mW only (see below)
    * - Top DRC markers in judged rules
      - 35,501 (M6.W.2, M6.W.3, V6.S.1-2-3, V7.M7.EN.1)
      - 0 (348 of 1,740 windows)
    * - Top grid drop before routing (``make top-grid-drop``)
      - not run
      - 0.92% / 1.02%
+
+Run ``s9`` took the tile's power from the tile's own whole run of the same
+GDS, and ``s8`` had written its report elsewhere, so ``s9`` loaded the top with
+its own 5.2 mW alone and its drop does not measure this change. The first top
+run with every tile at its own run's power is ``s16`` (``make signoff`` from a
+clean checkout, on ``c14`` with the channel straps of ``top_closure.rst``):
+0.68% on VDD and 1.05% on VSS at 311 mW.
 
 The tile's own drop rose on VSS, whose outer pin rows stand 5.3 um inside
 the strap ends, against 1.1 um for VDD. The grid run before routing reads

@@ -14,8 +14,9 @@ block, and is closed under the product's manufacturability rules.
 
 **Status: not signed off.** Both levels are routed and have a GDS. The tile's
 whole sign-off run (`s14`) ends SIGNOFF OPEN with one open item, its mutant
-draw. The top's whole run (`s15`) passes every layout, timing, drop and DRC
-check; what stays open is its `levels` check, behind the tile's mutant draw.
+draw. The top's whole runs (`s15`, and `s16` from a clean checkout by
+`make signoff`) pass every layout, timing, drop and DRC check; what stays
+open is the `levels` check, behind the tile's mutant draw.
 The project's own flat timing across both levels still misses by a few
 picoseconds. Every open item stands in `signoff/pending` with its figure. The
 RTL was frozen at commit `f95ad09`; since then one change went in with its
@@ -43,7 +44,7 @@ holds the recorded sign-off figures of `s14` and `s15`.
 | Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`), `s14` |
 | Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
 | SLVT share | <= 28% of cells | 16.4% of the block (tile 13.7%, top's own 35.3%) | `make checks` (`vt-mix`) |
-| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.37%; top 0.43%; top's grid before routing 1.31% | `s14`; `s15`; `make top-grid-drop` |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.37%; top 1.05% (VSS) and 0.68% (VDD) with every tile at its run's 38.0 mW; top's grid before routing 1.31% | `s14`; `s16`; `make top-grid-drop` |
 | Manufacturability rules on the routed database | 0 violations | 0 at both levels (3 of 3 rules) | `make check-rules` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
 | Size | about 215,000 cells, 128 SRAMs | 252,520 placed cells (tile 27,540, top's own 32,200) and 128 SRAMs; synthesis 18,786 per tile | `t14`, `c14` |
