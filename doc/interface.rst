@@ -329,11 +329,13 @@ these two:
   does after any write) or after the domain left reset.
 
 A write that ends with ``apb_pslverr`` = 1 therefore never changes a register
-that a read after the reset returns. The ``pclk`` side learns that the ``clk``
-domain is up again through a synchroniser, so an access that starts within
-4 ``pclk`` cycles after the domain leaves reset may still end with
-``apb_pslverr`` = 1. Every access ends within 8 ``pclk`` cycles of its access
-phase in any of these cases.
+that a read after the reset returns. After each of its resets the ``clk``
+domain serves APB again only once the ``pclk`` side has seen it go down and
+has no access open, which takes a round trip through the synchronisers. An
+access that starts within 8 ``pclk`` cycles after the domain leaves reset may
+therefore still end with ``apb_pslverr`` = 1, and one that starts later ends
+without error. Every access ends within 8 ``pclk`` cycles of its access phase
+in any of these cases.
 
 The ``pclk`` domain behaves the same way with ``presetn``: from the third
 ``pclk`` edge after ``presetn`` is first sampled low, ``apb_pready`` is low

@@ -1,7 +1,9 @@
 // APB slave for REGION_SIZE and MAPPING, which live in the clk domain. The pclk side answers errors by
 // itself and reaches the registers through a four-phase handshake (req out, ack back, each through
-// l1_sync), holding address, data and direction in its own registers while req is high. The clk side
-// serves only after it has seen req low since its reset, and reports itself up from then on.
+// l1_sync), holding address, data and direction in its own registers while req is high. After each of
+// its resets the clk side reports itself down and serves nothing until the pclk side has echoed that
+// down state back with req low, so every access that the pclk side ends with an error is one that the
+// clk side never applied.
 module l1_apb_regs (
   // pclk side
   input  logic        pclk,
@@ -39,6 +41,8 @@ module l1_apb_regs (
   logic       req_sync;
   logic       ack_sync;
   logic       up_sync;
+  logic       up_echo_q;
+  logic       echo_sync;
   logic       hold_mapping_q;
   logic       hold_write_q;
   logic [3:0] hold_wdata_q;
@@ -123,6 +127,15 @@ module l1_apb_regs (
     end
   end
 
+  // The clk side's up state, echoed back through its own synchroniser
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      up_echo_q <= 1'b0;
+    end else begin
+      up_echo_q <= up_sync;
+    end
+  end
+
   // held access, stable while req is high
   always_ff @(posedge pclk) begin
     if (state_q == IDLE && taking && access_ok && !ack_sync) begin
@@ -154,6 +167,12 @@ module l1_apb_regs (
     .q   (req_sync)
   );
 
+  l1_sync u_echo_sync (
+    .clk (clk),
+    .d   (up_echo_q),
+    .q   (echo_sync)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed_q       <= 1'b0;
@@ -162,8 +181,10 @@ module l1_apb_regs (
       mapping_en_q  <= 1'b0;
     end else begin
       if (!req_sync) begin
-        armed_q <= 1'b1;
-        ack_q   <= 1'b0;
+        ack_q <= 1'b0;
+        if (!echo_sync) begin
+          armed_q <= 1'b1;
+        end
       end else if (armed_q && !ack_q) begin
         ack_q <= 1'b1;
         if (hold_write_q && hold_mapping_q) begin

@@ -42,8 +42,8 @@ reason = "each reset pin enters a two-stage synchroniser of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.req_q*", "u_apb_regs.ack_q*", "u_apb_regs.armed_q*"]
-reason = "request, acknowledge and the clk side's up bit of the APB handshake, each through l1_sync"
+from = ["u_apb_regs.req_q*", "u_apb_regs.ack_q*", "u_apb_regs.armed_q*", "u_apb_regs.up_echo_q*"]
+reason = "request, acknowledge, the clk side's up bit and its echo from the pclk side, each through l1_sync"
 
 [[crossing]]
 scheme = "qualified"
