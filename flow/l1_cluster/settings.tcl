@@ -70,7 +70,9 @@ set clock_wire_layer M7
 set tile_clock_window 55
 
 # Tile pins: the offset on top of balance, and the delay buffers that bring each pin there
-set tile_clock_offset 20
+# The tile's latest registers, in its remote response buffer, sit about 70 ps behind its mean. With the
+# pins 20 ps behind balance the block's latest register came to 595.7 ps in run c15 (limit 590).
+set tile_clock_offset 0
 set tile_clock_buffer BUFx4_ASAP7_75t_SL
 set tile_clock_step 20
 set tile_clock_stages_max 6
