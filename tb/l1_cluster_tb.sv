@@ -17,6 +17,8 @@ module l1_cluster_tb;
   localparam int KIND_WINDOW = 1;
   localparam int KIND_BOUND = 2;
   localparam int KIND_FINAL = 3;
+  localparam int KIND_FAIR = 4;
+  localparam int KIND_BURST = 5;
 
   localparam logic [11:0] REG_REGION_SIZE = 12'h000;
   localparam logic [11:0] REG_MAPPING = 12'h004;
@@ -566,9 +568,18 @@ module l1_cluster_tb;
       fail($sformatf("apb_pready is %b during the pclk reset (pclk edge %0d)", apb_pready, pedge));
   end
 
-  longint apb_last_end = -100;
-  longint apb_setup_cycle = 0;
-  longint apb_end_cycle = 0;
+  // time of edge R+3, after which the clk domain is out of reset
+  realtime clk_up_time = 0;
+
+  always @(posedge clk)
+    if (cycle + 1 == rst_r + 3)
+      clk_up_time = $realtime;
+
+  longint  apb_last_end = -100;
+  longint  apb_setup_cycle = 0;
+  longint  apb_end_cycle = 0;
+  realtime apb_setup_time = 0;
+  int      apb_waited = 0;
 
   // One APB transfer. Returns the read data and error; checks the wait-state bound.
   task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -581,6 +592,7 @@ module l1_cluster_tb;
     @(negedge pclk);
     isolated = (pcycle - apb_last_end) >= 8;
     apb_setup_cycle = cycle;
+    apb_setup_time = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -606,6 +618,7 @@ module l1_cluster_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_waited = waited;
     @(posedge pclk);
     apb_end_cycle = cycle;
     apb_last_end = pcycle;
@@ -638,6 +651,14 @@ module l1_cluster_tb;
       fail($sformatf("APB read of %h ended with pslverr %b, expected %b", addr, error, expect_error));
     else if (rdata !== expected)
       fail($sformatf("APB read of %h returned %h, expected %h", addr, rdata, expected));
+  endtask
+
+  // An access that starts within 8 pclk cycles after the clk domain leaves reset may still end with
+  // an error, so accesses that must succeed wait until the domain has been up for longer.
+  task automatic wait_apb_up();
+    wait (cycle >= rst_r + 3);
+    while ($realtime <= clk_up_time + 80.0)
+      @(posedge pclk);
   endtask
 
   // Writes the mapping while the ports are idle and waits until every remapper holds it
@@ -785,6 +806,63 @@ module l1_cluster_tb;
     exact_latency = 0;
   endtask
 
+  // Row and data march
+
+  // Port that acts as requester 0 to 8 of a tile in one pass of the march. The remote queue of a tile
+  // is fed by the host in one tile per pass and by a core of the next tile in the others.
+  function automatic int march_port(int tile, int requester, int pass);
+    if (requester < 8)
+      return 8 * tile + requester;
+    if (tile == pass % 8)
+      return HOST;
+    return 8 * ((tile + 1) % 8) + pass % 8;
+  endfunction
+
+  // In each pass, requester r of every tile writes the rows of bank r + pass that have one row bit set
+  // or cleared, and rows 0 and 255. It then reads them back, with an idle edge at the bank after every
+  // other load, and requester r + 1 reads them too. Over 16 passes every requester meets every bank.
+  // Each pair of rows holds a word and its complement, so every data bit crosses every path between a
+  // bank and a requester as 0 and as 1.
+  task automatic row_march();
+    int rows [18];
+
+    for (int i = 0; i < 8; i++) begin
+      rows[2 * i] = 1 << i;
+      rows[2 * i + 1] = 255 ^ (1 << i);
+    end
+    rows[16] = 0;
+    rows[17] = 255;
+
+    for (int pass = 0; pass < 16; pass++) begin
+      logic [31:0] value;
+
+      for (int n = 0; n < 8 * 9 * 18; n++) begin
+        int tile = n / 162;
+        int requester = n / 18 % 9;
+        int word = make_word(tile, (requester + pass) % 16, rows[n % 18]);
+        value = (n % 2 == 0) ? rnd() : ~value;
+        push(march_port(tile, requester, pass), 1, addr_of(word), value);
+      end
+      drain();
+
+      for (int n = 0; n < 8 * 9 * 18; n++) begin
+        int tile = n / 162;
+        int requester = n / 18 % 9;
+        int word = make_word(tile, (requester + pass) % 16, rows[n % 18]);
+        push(march_port(tile, requester, pass), 0, addr_of(word), 0, 0, n % 2);
+      end
+      drain();
+
+      for (int n = 0; n < 8 * 9 * 18; n++) begin
+        int tile = n / 162;
+        int requester = n / 18 % 9;
+        int word = make_word(tile, (requester + pass) % 16, rows[n % 18]);
+        push(march_port(tile, (requester + 1) % 9, pass), 0, addr_of(word));
+      end
+      drain();
+    end
+  endtask
+
   task automatic test_remote();
     real measured;
 
@@ -807,6 +885,8 @@ module l1_cluster_tb;
     drain();
     measured = steady_rate(0, CORES - 1, 24);
     $display("FIGURE remote_uniform_requests_per_cycle %0.2f", measured);
+
+    row_march();
   endtask
 
   // Loads and stores without contention must take exactly the spec's latency
@@ -881,6 +961,158 @@ module l1_cluster_tb;
       push(HOST, 0, addr_of(words[rnd_below(words.size())]), 0, 0, rnd_below(2));
   endfunction
 
+  // A clk reset pulse that runs beside an APB access: rst_n falls pulse_delay_ns after pulse_start and
+  // stays low for pulse_length edges, with the bench's reset window kept in step. pulse_in_reset and
+  // pulse_out_of_reset are the times of edges S+3 and R+3, from which the domain is in reset and after
+  // which it is out again.
+  event    pulse_start;
+  real     pulse_delay_ns = 0.0;
+  int      pulse_length = 4;
+  bit      pulse_done = 1;
+  realtime pulse_in_reset = 0;
+  realtime pulse_out_of_reset = 0;
+
+  always begin : rst_pulse
+    realtime first_edge;
+
+    @(pulse_start);
+    #(pulse_delay_ns);
+    @(negedge clk);
+    #(period_ns * 0.31);
+    rst_r = 64'h7fff_ffff;
+    rst_dropped = 0;
+    rst_s = cycle + 1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    first_edge = $realtime;
+    pulse_in_reset = first_edge + 3.0 * period_ns;
+    repeat (pulse_length - 1) @(posedge clk);
+    @(negedge clk);
+    #(period_ns * 0.43);
+    rst_n = 1'b1;
+    rst_r = cycle + 1;
+    pulse_out_of_reset = first_edge + real'(pulse_length + 3) * period_ns;
+    pulse_done = 1;
+  end
+
+  // An APB access that a clk reset overlaps must end in one of the two outcomes of the spec, within
+  // 8 pclk cycles (apb checks that, as the first access is isolated). The reset falls from 3.5 pclk
+  // cycles before the access is taken until after it has ended, in steps of one clk period, and lasts
+  // from the minimum of 4 clk cycles to 3 pclk cycles, so it ends in every phase of the handshake. The
+  // trials write MAPPING or REGION_SIZE, most of them with a write of the other register in the cycle
+  // after pready, or read both registers back to back after setting them to 1 and 5. Afterwards both
+  // registers are read once the domain has been up for more than 8 pclk cycles.
+  task automatic sweep_apb_reset();
+    int lengths [6] = '{4, 5, 7, 10, 15, 26};
+    int steps = int'(65.0 / period_ns) + 1;
+    int ended_error = 0;
+    int ended_clean = 0;
+    int worst_wait = 0;
+
+    for (int trial = 0; trial < 6 * steps; trial++) begin
+      int          length = lengths[trial / steps];
+      int          step = trial % steps;
+      int          kind = trial % 6;
+      bit          reads = kind == 2 || kind == 5;
+      bit          second = kind % 3 != 0;
+      bit          region_first = kind >= 3;
+      logic [11:0] addr [2];
+      logic [31:0] value [2];
+      logic [31:0] preset [2];
+      logic        error [2];
+      logic [31:0] rdata [2];
+      realtime     start [2];
+      logic [31:0] seen [2];
+      logic        read_error;
+      realtime     in_reset;
+      realtime     out_of_reset;
+
+      addr[0] = region_first ? REG_REGION_SIZE : REG_MAPPING;
+      addr[1] = region_first ? REG_MAPPING : REG_REGION_SIZE;
+      preset[0] = region_first ? 32'h5 : 32'h1;
+      preset[1] = region_first ? 32'h1 : 32'h5;
+      value[0] = reads ? 32'h0 : preset[0];
+      value[1] = reads ? 32'h0 : (region_first ? 32'h1 : 32'h3);
+      error[1] = 1'b1;
+      start[1] = 0;
+      if (reads) begin
+        apb_write(addr[0], preset[0], 1'b0);
+        apb_write(addr[1], preset[1], 1'b0);
+      end
+
+      // the first access is taken at the fifth rising pclk edge from here, 8 cycles after the last one
+      while (pcycle - apb_last_end < 3)
+        @(posedge pclk);
+      @(negedge pclk);
+      pulse_delay_ns = 20.0 + step * period_ns;
+      pulse_length = length;
+      pulse_done = 0;
+      -> pulse_start;
+      repeat (4) @(negedge pclk);
+      for (int i = 0; i < 2; i++) begin
+        if (i == 1 && !second)
+          break;
+        apb(!reads, addr[i], value[i], rdata[i], error[i]);
+        start[i] = apb_setup_time;
+        if (i == 0 && apb_waited > worst_wait)
+          worst_wait = apb_waited;
+      end
+      wait (pulse_done);
+      in_reset = pulse_in_reset;
+      out_of_reset = pulse_out_of_reset;
+
+      // read back once the domain has been up for more than 8 pclk cycles
+      repeat (5) @(posedge pclk);
+      while ($realtime < out_of_reset + 85.0)
+        @(posedge pclk);
+      for (int i = 0; i < 2; i++) begin
+        apb(1'b0, addr[i], 32'h0, seen[i], read_error);
+        if (read_error !== 1'b0)
+          fail($sformatf("APB read of %h more than 8 pclk cycles after a clk reset ended with an error", addr[i]));
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        bit    written = !reads && (i == 0 || second);
+        string what = $sformatf("%s %h set up at %0.3fns (clk reset from %0.3fns to %0.3fns)",
+                                reads ? "read of" : $sformatf("write of %h to", value[i]), addr[i], start[i],
+                                in_reset, out_of_reset);
+        if (!written && seen[i] !== 32'h0)
+          fail($sformatf("register %h reads %h after a clk reset that no write followed", addr[i], seen[i]));
+        if (i == 1 && !second)
+          continue;
+        if (reads) begin
+          if (error[i] === 1'b0 && rdata[i] !== preset[i] && rdata[i] !== 32'h0)
+            fail($sformatf("%s returned %h, neither the value before the reset (%h) nor after it (0)",
+                           what, rdata[i], preset[i]));
+          if (error[i] === 1'b0 && start[i] > in_reset && rdata[i] !== 32'h0)
+            fail($sformatf("%s began in the reset and ended with pslverr 0, but returned %h, not 0", what, rdata[i]));
+        end else begin
+          if (error[i] === 1'b1 && seen[i] !== 32'h0)
+            fail($sformatf("%s ended with pslverr 1 but the register reads %h", what, seen[i]));
+          if (error[i] === 1'b0 && seen[i] !== 32'h0 && seen[i] !== value[i])
+            fail($sformatf("%s ended with pslverr 0 but the register reads %h", what, seen[i]));
+          if (error[i] === 1'b0 && start[i] > in_reset && seen[i] !== value[i])
+            fail($sformatf("%s began in the reset and ended with pslverr 0, but the register reads %h",
+                           what, seen[i]));
+        end
+        if (start[i] > out_of_reset + 80.0 && (error[i] !== 1'b0 || (reads ? rdata[i] : seen[i]) !== value[i]))
+          fail($sformatf("%s began more than 8 pclk cycles after the reset but ended with pslverr %b and %s",
+                         what, error[i],
+                         reads ? $sformatf("returned %h", rdata[i]) : $sformatf("left the register at %h", seen[i])));
+      end
+
+      if (error[0] === 1'b1)
+        ended_error++;
+      else
+        ended_clean++;
+    end
+
+    $display("INFO APB accesses against a clk reset: %0d trials, %0d ended with pslverr 1, %0d with pslverr 0, longest wait %0d pclk cycles",
+             6 * steps, ended_error, ended_clean, worst_wait);
+    if (ended_error == 0 || ended_clean == 0)
+      fail("the sweep saw only one outcome, so it does not reach the overlap of an access and a clk reset");
+  endtask
+
   task automatic test_reset_clk();
     int words [$];
 
@@ -920,7 +1152,7 @@ module l1_cluster_tb;
     $display("INFO %0d requests accepted at R+4", accepted_after_reset);
 
     // registers are back at their reset values, and APB works again
-    repeat (4) @(posedge pclk);
+    wait_apb_up();
     apb_read(REG_REGION_SIZE, 32'h0, 1'b0);
     apb_read(REG_MAPPING, 32'h0, 1'b0);
 
@@ -928,6 +1160,9 @@ module l1_cluster_tb;
     foreach (words[i])
       push(rnd_below(PORTS), 0, addr_of(words[i]));
     drain();
+
+    watchdog = cycle + 400000;
+    sweep_apb_reset();
 
     set_mapping(1, 2);
     apb_read(REG_MAPPING, 32'h1, 1'b0);
@@ -1127,6 +1362,172 @@ module l1_cluster_tb;
     keep_log = 0;
   endtask
 
+  // Round-robin order
+
+  // A request's grant at its bank lies a fixed number of edges before its response while nothing else
+  // delays the response: 3 on the local path (grant at E1, sampled at E4), 4 from the host and 5 from a
+  // core of another tile.
+  function automatic longint grant_edge(done_t d);
+    case (d.path)
+      PATH_LOCAL: return d.answered - 3;
+      PATH_HOST:  return d.answered - 4;
+      default:    return d.answered - 5;
+    endcase
+  endfunction
+
+  // While a requester waits at a bank, the bank serves one other requester at every edge, and none twice
+  function automatic int check_wait(int tile, int bank, int waiter, longint from, longint granted,
+                                    ref int served [longint], ref int waits [9]);
+    int count [9] = '{default: 0};
+
+    for (longint e = from; e < granted; e++) begin
+      if (!served.exists(e)) begin
+        fail($sformatf("tile %0d bank %0d served nobody at edge %0d while requester %0d waited (edges %0d to %0d)",
+                       tile, bank, e, waiter, from, granted));
+        return 0;
+      end
+      count[served[e]]++;
+      if (count[served[e]] == 2) begin
+        fail($sformatf("tile %0d bank %0d served requester %0d twice while requester %0d waited from edge %0d to %0d",
+                       tile, bank, served[e], waiter, from, granted));
+        return 0;
+      end
+    end
+    if (granted > from)
+      waits[waiter]++;
+    return int'(granted - from);
+  endfunction
+
+  // The services of one round at the watched bank of every tile. A core waits from the edge after its
+  // request was accepted or its previous one granted. The host, the only source of its tile's remote
+  // queue, waits from the edge after its previous grant when its next request was accepted at least
+  // two edges before that grant: by then the host port and the cluster crossbar have moved it into the
+  // tgt register behind the granted one.
+  function automatic void check_round_robin(int bank [8], ref int waits [9], ref int longest);
+    int order [int][longint];
+
+    foreach (done_log[i])
+      if (done_log[i].kind == KIND_FAIR)
+        order[done_log[i].port][done_log[i].accepted] = i;
+
+    for (int t = 0; t < 8; t++) begin
+      int served [longint];
+
+      foreach (order[port])
+        foreach (order[port][accepted]) begin
+          done_t  d = done_log[order[port][accepted]];
+          longint g = grant_edge(d);
+          if (word_tile(d.word) != t)
+            continue;
+          if (word_bank(d.word) != bank[t])
+            fail($sformatf("bench: port %0d loaded bank %0d of tile %0d, not the watched one", port, word_bank(d.word), t));
+          if (served.exists(g))
+            fail($sformatf("tile %0d bank %0d served two requesters at edge %0d (%0d and port %0d)",
+                           t, bank[t], g, served[g], port));
+          else
+            served[g] = d.path == PATH_LOCAL ? port % 8 : 8;
+        end
+
+      foreach (order[port]) begin
+        longint previous = -1;
+        foreach (order[port][accepted]) begin
+          done_t  d = done_log[order[port][accepted]];
+          longint g = grant_edge(d);
+          longint from = -1;
+          if (word_tile(d.word) != t)
+            break;
+          if (d.path == PATH_LOCAL)
+            from = (previous >= accepted) ? previous + 1 : accepted + 1;
+          else if (port == HOST && previous >= accepted + 2)
+            from = previous + 1;
+          if (from >= 0) begin
+            int waited = check_wait(t, bank[t], d.path == PATH_LOCAL ? port % 8 : 8, from, g, served, waits);
+            if (waited > longest)
+              longest = waited;
+          end
+          previous = g;
+        end
+      end
+    end
+  endfunction
+
+  // Each round streams loads to one bank per tile from a subset of its cores and from its remote queue,
+  // which the host or one core of another tile feeds. Over the rounds every tile watches every bank,
+  // with all eight cores on banks 0 and 7 and in every third round.
+  task automatic fairness_rounds();
+    int waits [9] = '{default: 0};
+    int longest = 0;
+
+    for (int round = 0; round < 18; round++) begin
+      int bank [8];
+      int source [8];
+      bit member [8][8];
+      int rows [8][$];
+      int shift = 1 + round % 7;
+
+      for (int t = 0; t < 8; t++) begin
+        int count;
+        bank[t] = (round + 5 * t) % 16;
+        count = (round % 3 == 0 || bank[t] == 0 || bank[t] == 7) ? 8 : 2 + rnd_below(6);
+        for (int k = 0; k < 8; k++)
+          member[t][k] = 0;
+        while (count > 0) begin
+          int k = rnd_below(8);
+          if (!member[t][k]) begin
+            member[t][k] = 1;
+            count--;
+          end
+        end
+      end
+
+      // Tile t + shift feeds tile t, so every tile returns remote responses to one tile only and none
+      // of them waits in the cluster crossbar.
+      for (int t = 0; t < 8; t++) begin
+        int from = (t + shift) % 8;
+        source[t] = (t == round % 8) ? HOST : -1;
+        for (int k = 0; k < 8 && source[t] < 0; k++)
+          if (!member[from][(k + round) % 8])
+            source[t] = 8 * from + (k + round) % 8;
+      end
+
+      // the words of the round hold known values
+      for (int n = 0; n < 8 * 24; n++) begin
+        int t = n / 24;
+        int row;
+        do
+          row = rnd_below(256);
+        while (row inside {rows[t]});
+        rows[t].push_back(row);
+        push(8 * t + n % 8, 1, addr_of(make_word(t, bank[t], row)), rnd());
+      end
+      drain();
+
+      keep_log = 1;
+      done_log.delete();
+      for (int n = 0; n < 8 * 9; n++) begin
+        int t = n / 9;
+        int k = n % 9;
+        int port = k < 8 ? 8 * t + k : source[t];
+        int count = 8 + rnd_below(9);
+        if (port < 0 || (k < 8 && !member[t][k]))
+          continue;
+        for (int i = 0; i < count; i++) begin
+          int gap = (i == 0) ? rnd_below(12) : (rnd_below(8) == 0 ? 1 + rnd_below(3) : 0);
+          push(port, 0, addr_of(make_word(t, bank[t], rows[t][rnd_below(24)])), 0, 0, gap, KIND_FAIR);
+        end
+      end
+      drain();
+      keep_log = 0;
+      check_round_robin(bank, waits, longest);
+    end
+
+    $display("INFO round robin: waits checked per requester %0d %0d %0d %0d %0d %0d %0d %0d %0d, longest %0d edges",
+             waits[0], waits[1], waits[2], waits[3], waits[4], waits[5], waits[6], waits[7], waits[8], longest);
+    foreach (waits[k])
+      if (waits[k] == 0)
+        fail($sformatf("requester %0d never waited at a watched bank, so its turn went unchecked", k));
+  endtask
+
   task automatic test_contention();
     int hot;
     int words [8];
@@ -1170,6 +1571,8 @@ module l1_cluster_tb;
     drain();
     check_final_loads("eight words from every port");
     keep_log = 0;
+
+    fairness_rounds();
   endtask
 
   // The words that a test address reaches with the mapping off and with region size j
@@ -1335,8 +1738,171 @@ module l1_cluster_tb;
       fail("the mapping change window saw loads of only one mapping");
   endtask
 
+  // Remote response buffer
+
+  // The bench's view of one burst: a remote load leaves its port register one edge after it is at the
+  // head, which is at its acceptance or at the pop of the request ahead of it (a local one pops at its
+  // grant, a remote one when it leaves). Only this tile sends remote requests and its loads leave on
+  // distinct edges, so each reaches its target bank and returns without waiting, and its response
+  // arrives at the tile five edges after it left. Without contention the core samples it two edges
+  // later. The spec allows 3 more, plus one for every older remote response to that core still waiting.
+  function automatic void check_burst(int tile, ref int delayed, ref int most_older, ref int deepest);
+    int     order [int][longint];
+    longint arrival [int];
+    longint left [longint];
+
+    foreach (done_log[i])
+      if (done_log[i].kind == KIND_BURST)
+        order[done_log[i].port][done_log[i].accepted] = i;
+
+    foreach (order[port]) begin
+      longint pop = -1;
+      foreach (order[port][accepted]) begin
+        int     i = order[port][accepted];
+        longint head = accepted > pop ? accepted : pop;
+        if (done_log[i].path == PATH_LOCAL)
+          pop = done_log[i].answered - 3;
+        else begin
+          pop = head + 1;
+          if (left.exists(pop))
+            fail($sformatf("bench: two remote loads of tile %0d were due to leave at edge %0d", tile, pop));
+          left[pop] = 1;
+          arrival[i] = pop + 5;
+        end
+      end
+    end
+
+    foreach (arrival[i]) begin
+      done_t  r = done_log[i];
+      int     older = 0;
+      longint plain = arrival[i] + 2;
+      foreach (arrival[k])
+        if (k != i && done_log[k].port == r.port && arrival[k] < arrival[i] && done_log[k].answered >= plain)
+          older++;
+      if (r.answered < plain)
+        fail($sformatf("port %0d: remote load accepted at %0d answered at %0d, before its response can have arrived (%0d)",
+                       r.port, r.accepted, r.answered, plain));
+      if (r.answered > plain + 3 + older)
+        fail($sformatf("port %0d: remote response that arrived at edge %0d was sampled at %0d, later than %0d + 3 + %0d older waiting",
+                       r.port, arrival[i], r.answered, plain, older));
+      if (r.answered > plain)
+        delayed++;
+      if (older > most_older)
+        most_older = older;
+    end
+
+    // responses waiting in the tile before each edge: arrived, not yet in the core's response register
+    foreach (left[e])
+      for (longint at = e + 6; at < e + 16; at++) begin
+        int held = 0;
+        foreach (arrival[i])
+          if (arrival[i] + 1 < at && at <= done_log[i].answered - 1)
+            held++;
+        if (held > deepest)
+          deepest = held;
+      end
+  endfunction
+
+  function automatic void shuffle(ref int items [$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int k = rnd_below(i + 1);
+      int keep = items[i];
+      items[i] = items[k];
+      items[k] = keep;
+    end
+  endfunction
+
+  // Bursts of eight remote loads of one tile, accepted on consecutive edges behind local loads, while
+  // every core of the tile streams local loads to banks of its own. The responses come back on eight
+  // consecutive edges and meet the local ones. Orders: one core three times in a row at every place of
+  // the burst, random subsets of two to five cores, and all eight cores once.
+  task automatic remote_bursts(int tile);
+    int delayed = 0;
+    int most_older = 0;
+    int deepest = 0;
+    int bursts [$][$];
+
+    for (int place = 0; place <= 5; place++) begin
+      int burst [$];
+      int core = rnd_below(8);
+      for (int s = 0; s < 8; s++) begin
+        int other;
+        do
+          other = rnd_below(8);
+        while (other == core);
+        burst.push_back((s >= place && s < place + 3) ? core : other);
+      end
+      bursts.push_back(burst);
+    end
+    for (int n = 0; n < 10; n++) begin
+      int burst [$];
+      int size = 2 + rnd_below(4);
+      while (burst.size() < size) begin
+        int core = rnd_below(8);
+        if (!(core inside {burst}))
+          burst.push_back(core);
+      end
+      while (burst.size() < 8)
+        burst.push_back(burst[rnd_below(size)]);
+      shuffle(burst);
+      bursts.push_back(burst);
+    end
+    for (int n = 0; n < 2; n++) begin
+      int burst [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      shuffle(burst);
+      bursts.push_back(burst);
+    end
+
+    // every word that the bursts load holds a known value
+    for (int n = 0; n < 8 * 8 * 4; n++) begin
+      int k = n / 32;
+      int target = n / 4 % 8;
+      int core = 8 * tile + k;
+      if (target == tile) begin
+        push(core, 1, addr_of(own_word(core, tile, 2 * k, n % 4)), rnd());
+        push(core, 1, addr_of(own_word(core, tile, 2 * k + 1, n % 4)), rnd());
+      end else
+        push(core, 1, addr_of(own_word(core, target, (2 * k + target) % 16, n % 4)), rnd());
+    end
+    drain();
+
+    foreach (bursts[b]) begin
+      int targets [8][$];
+
+      keep_log = 1;
+      done_log.delete();
+      for (int k = 0; k < 8; k++) begin
+        int others [$];
+        for (int target = 0; target < 8; target++)
+          if (target != tile)
+            others.push_back(target);
+        shuffle(others);
+        targets[k] = others;
+      end
+      for (int n = 0; n < 8 * 28; n++) begin
+        int k = n / 28;
+        int s = n % 28;
+        int core = 8 * tile + k;
+        if (s < 8 && bursts[b][s] == k) begin
+          int target = targets[k].pop_front();
+          push(core, 0, addr_of(own_word(core, target, (2 * k + target) % 16, rnd_below(4))), 0, 0, 0, KIND_BURST);
+        end else
+          push(core, 0, addr_of(own_word(core, tile, 2 * k + s % 2, rnd_below(4))), 0, 0, 0, KIND_BURST);
+      end
+      drain();
+      keep_log = 0;
+      check_burst(tile, delayed, most_older, deepest);
+    end
+
+    $display("INFO tile %0d: %0d bursts, %0d remote responses delayed, at most %0d older ones waiting, at most %0d held at once",
+             tile, bursts.size(), delayed, most_older, deepest);
+    if (delayed == 0 || most_older < 2)
+      fail($sformatf("tile %0d: the bursts did not make remote responses wait behind older ones", tile));
+  endtask
+
   task automatic test_pressure();
     int delayed = 0;
+    int burst_tiles [$] = '{0, 4, 7};
 
     // seven tiles and the host on tile 0
     clear_phase();
@@ -1410,6 +1976,9 @@ module l1_cluster_tb;
     $display("INFO %0d remote loads met the local stream and were delayed", delayed);
     if (delayed == 0)
       fail("no remote response met a local one, so the wait bound went untested");
+
+    foreach (burst_tiles[i])
+      remote_bursts(burst_tiles[i]);
   endtask
 
   task automatic test_random();
@@ -1484,6 +2053,7 @@ module l1_cluster_tb;
     prst_r = pcycle + 1;
     wait (cycle >= rst_r + 6);
     wait (pcycle >= prst_r + 4);
+    wait_apb_up();
     @(posedge clk);
 
     case (test_name)
