@@ -106,10 +106,10 @@ the spine, channel fill, the one-cycle block crossing (about 720 to 875 ps),
 port input paths and an insertion delay of 470 to 570 ps against 590.
 
 A second review of the plan, again from the requirements and the plan alone,
-found one more case. It held for the plan, whose handshake did not say what
-the ``clk`` side does with a request that is still high when it leaves
-reset. The design already handled it, and the specification now states the
-outcome (Reset in the interface page).
+found one more case. It held for the plan, whose handshake did not say when
+the ``clk`` side may serve again after a reset, and the testbench found it in
+the design as well, in a neighbouring phase. The specification now states
+the outcome (Reset in the interface page).
 
 .. list-table::
    :header-rows: 1
@@ -125,12 +125,15 @@ outcome (Reset in the interface page).
        side, up again at 15 ns, still sees the request and writes the
        mapping, so software is told "no effect" while addresses now reach
        other words. Long resets hide it, since the request falls before the
-       reset ends.
+       reset ends. The design waited for the request to fall before serving
+       again, but a reset of 4 ``clk`` cycles between two ``pclk`` edges let
+       the ``pclk`` side start a write before it saw the reset, the ``clk``
+       side apply it, and the ``pclk`` side then end it with ``PSLVERR``.
      - high
-     - None needed in the RTL. After each reset the ``clk`` side serves
-       nothing until it has seen the request low, and only then reports
-       itself up, so a request that was raised before or during the reset
-       always ends with ``PSLVERR`` and is never applied.
-     - ``reset_clk``: a sweep of short ``clk`` resets over every phase of
-       the handshake, checking each outcome against the interface page
-
+     - After each reset the ``clk`` side reports itself down and serves
+       nothing until the ``pclk`` side has echoed that down state back
+       through a synchroniser with no request open. Any access that the
+       ``pclk`` side ends with ``PSLVERR`` is then one that was never
+       applied.
+     - ``reset_clk``: a sweep of 336 short ``clk`` resets over every phase
+       of the handshake, checking each outcome against the interface page

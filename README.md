@@ -19,9 +19,12 @@ draw. The top's whole runs (`s15`, and `s16` from a clean checkout by
 open is the `levels` check, behind the tile's mutant draw.
 The project's own flat timing across both levels still misses by a few
 picoseconds. Every open item stands in `signoff/pending` with its figure. The
-RTL was frozen at commit `f95ad09`; since then one change went in with its
-reason (the test-mode reset bypass behind a wrapper, commit `98f67b4`, from
-the crossing check of runs `s5` and `s7`), and later RTL changes need a
+RTL was frozen at commit `f95ad09`; since then two changes went in, each with
+its reason: the test-mode reset bypass behind a wrapper (commit `98f67b4`,
+from the crossing check of runs `s5` and `s7`), and the APB register block's
+clk side waiting for the pclk side's echo of its down state after a reset
+(from the testbench's sweep of short `clk` resets, which found a write that
+ended with an error and still changed the mapping). Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and results
