@@ -5,7 +5,7 @@ This page follows ``l1_cluster`` from its placement to the GDS. The
 floorplan page covers the outline, the tiles, the pins and the supply. The
 top is built on the finished tile's views (LEF, and Liberty at SS and FF)
 and its GDS. Times are at SS with the functional constraints unless a corner
-is named. The figures are those of run ``c14`` on tile ``t14`` where a
+is named. The figures are those of run ``c16`` on tile ``t14`` where a
 table names no other run.
 
 Placement
@@ -35,7 +35,7 @@ are balanced to a few ps in either direction, such an error costs thousands
 of hold buffers (run ``c5``). The stage therefore brings each tile pin, with
 delay buffers in front of it, to
 
-    mean register arrival - tile tree + 20 ps
+    mean register arrival - tile tree
 
 where the tile tree is read from the tile's slow view, midway between its
 earliest and latest clock tree path (229 ps for ``t11``, against a mean of
@@ -44,7 +44,7 @@ over more than 55 ps at either corner. Setup is repaired at SS and FF
 together. Hold repair is left to the change round, where the wires are
 extracted.
 
-.. list-table:: Clock arrival (ps) from the block's clock pin, run ``c14``
+.. list-table:: Clock arrival (ps) from the block's clock pin, run ``c16``
    :header-rows: 1
 
    * - Stage and corner
@@ -52,50 +52,56 @@ extracted.
      - Tile pins
      - Tile pin spread
    * - tree estimate, SS
-     - 460.5 to 502.2, mean 476.2
-     - 239.5 to 257.1
-     - 17.5
+     - 498.8 to 529.7, mean 515.8
+     - 262.0 to 267.4
+     - 5.4
    * - extracted after the change round, SS
-     - 464.2 to 514.9, mean 490.9
-     - 247.3 to 272.1
-     - 24.8
+     - 501.2 to 542.2, mean 522.1
+     - 253.4 to 263.4
+     - 10.0
    * - extracted after the change round, FF
-     - 321.2 to 362.6, mean 341.4
-     - 175.3 to 209.9
-     - 34.6
+     - 344.1 to 380.5, mean 361.9
+     - 180.3 to 188.8
+     - 8.5
+
+Up to ``c15`` the tile pins were aimed 20 ps behind that balance. The tile's
+latest registers, in its remote response buffer, sit about 70 ps behind its
+mean, and when the tree of ``c15`` came out 40 ps deeper than that of ``c14``
+the block's latest register reached 595.7 ps. Without the offset ``c16``
+reads 578.1 ps.
 
 The host port's budget counts from the block's mean clock arrival, which the
 tiles' registers set, but the tree clocks the host port's registers beside
 the root, some 40 to 60 ps earlier. The stage therefore also brings the
 registers that capture ``host_req_*`` to the tiles' register arrival with
-delay buffers on their clock nets (nine on ten nets in ``c14``).
+delay buffers on their clock nets (nine on ten nets in ``c14``; in ``c16`` the
+top's own tree already brought them there).
 
 Once extracted, the trunk to the two east tiles can come out longer than the
 estimate. In ``c13`` their pins ended 36 ps behind the median of the eight,
 and the flat check read 606 ps of latency and 103 ps of skew. The change
 round therefore takes the delay buffer off every tile pin that ends later
 than the median by more than half that buffer's delay (tiles 3 and 7 in
-``c14``). The flat check of ``make clock-levels``
+``c14``, none in ``c16``). The flat check of ``make clock-levels``
 (``scripts/clock_levels.tcl``), run on the final netlists and extracted
 parasitics of both levels, times the whole hierarchy:
 
-.. list-table:: Clock across the levels, every register and SRAM clock pin, run ``c14``
+.. list-table:: Clock across the levels, every register and SRAM clock pin, run ``c16``
    :header-rows: 1
 
    * - Corner
      - Latest arrival (ps)
      - Skew (ps)
    * - SS
-     - 584.3 (limit 590)
-     - 82.4 (limit 100)
+     - 578.1 (limit 590)
+     - 62.4 (limit 100)
    * - FF
-     - 424.0
-     - 76.1
+     - 405.4
+     - 51.1
 
-The latest arrival is that of the remote response buffer in tiles 3 and 7,
-6 ps inside the limit. The tile's own tree spreads over about 80 ps from its
-pin, so a later top or a longer tile tree must give up delay buffers in front
-of the tile pins.
+The latest arrival is that of a response buffer register of the cluster
+crossbar, 12 ps inside the limit. A deeper top tree must give up delay
+buffers in front of the tile pins.
 
 Routing
 -------
@@ -143,7 +149,7 @@ of late tile pins. In ``c12`` four such hold buffers (149 ps at SS) sat on a
 host input path that then missed setup by 1.1 ps with 60 ps of hold slack
 left at FF. Every port keeps its buffer through all repairs.
 
-.. list-table:: Run ``c14``
+.. list-table:: Run ``c16``
    :header-rows: 1
 
    * - Stage
@@ -151,26 +157,25 @@ left at FF. Every port keeps its buffer through all repairs.
      - Setup TNS (ps)
      - Hold WNS (ps)
    * - placement
-     - -102.8
-     - -109
+     - -65.4
+     - -737
      -
    * - global route, after repair
-     - -147.3
-     - -8,644
-     - -39.0
+     - -94.3
+     - -5,992
+     - -29.1
    * - routed, extracted
-     - -5.0
+     - 15.4
      -
-     - -45.4
+     - -19.1
    * - change round, extracted
-     - 8.5
+     - 15.4
      -
-     - 5.5
+     - 9.0
 
-The change round took out 121 buffers, added 7,228 hold buffers, mostly at
-the core ports, and sized 472 cells; its detailed route ended clean. The
-layout sign-off of ``c14`` (run ``s13``) passes setup and hold in both modes
-at every corner.
+The change round took out 64 hold buffers of the earlier stages, added 3,785
+hold buffers, mostly at the core ports, and sized 196 cells; its detailed
+route ended clean. No tile pin came out late.
 
 Hand-off
 --------

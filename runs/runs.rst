@@ -471,3 +471,23 @@ Records with the reports, diagnosis and fix are beside this file.
      -
      -
      - ``signoff.csv``
+   * - ``c15``
+     - top on the RTL whose APB clk side waits for the pclk side's echo
+     - change round, GDS, views; flat latency 595.7 ps (limit 590)
+     - 8.9
+     -
+     - 1.3
+     - 0
+     - 0
+     -
+     - ``top_closure.rst``
+   * - ``c16``
+     - tile pins aimed at the top's register balance without the 20 ps offset
+     - change round, GDS, views; flat latency 578.1 ps, skew 62.4 ps, flat timing passes
+     - 15.4
+     -
+     - 9.0
+     - 0
+     - 0
+     - 3,959
+     - ``top_closure.rst``

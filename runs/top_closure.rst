@@ -94,9 +94,28 @@ Results
      - passes (``s13``)
      - 584.3 / 82.4
      - -2.5 / -1.3
+   * - ``c16``
+     - 15.4 / 9.0
+     - see ``runs.rst``
+     - 578.1 / 62.4
+     - 16.2 / 0.6
 
 Flat timing still misses. At SS the worst path is a core port of tile 3,
 whose port registers now sit 60 ps before the block's mean arrival and whose
 top-level path carries four hold buffers (112 ps). At FF a core port of
 tile 2 misses hold by 1.3 ps, the 4 to 6 ps by which hold inside a tile reads
 worse flat than through the tile's timing view.
+
+``c15`` and ``c16``: the tile pins' offset
+------------------------------------------
+
+``c15`` rebuilt the top on the RTL whose APB block waits for the pclk side's
+echo. Its tree came out a level deeper than ``c14``'s (484 buffers, 16
+levels, against 419 and 15), which put the top's registers 40 ps later, and
+the tile pins followed them 20 ps behind balance. The flat clock check read
+595.7 ps of latency (limit 590) at the tiles' remote response buffers, which
+sit about 70 ps behind the tile's mean. ``c16`` aims the tile pins at the
+balance itself. It reads 578.1 ps and 62.4 ps of skew, and flat timing passes
+with +16.2 ps of setup at SS and +0.6 ps of hold at FF, since the core ports
+of tiles 3 and 7 no longer capture 60 ps before the block's mean.
+

@@ -29,7 +29,7 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The layout figures come from the tile of run `t14` and the top of run `c14`;
+The layout figures come from the tile of run `t14` and the top of run `c16`;
 `runs/runs.rst` lists every layout and sign-off run, and `runs/signoff.csv`
 holds the recorded sign-off figures of `s14` and `s15`.
 
@@ -38,19 +38,19 @@ holds the recorded sign-off figures of `s14` and `s15`.
 | `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +4.7 ps; top +4.4 ps; flat across both levels -2.5 ps (a core port of tile 3) | `s14`; `s15`; `make checks` |
 | Hold at FF and SS, 8 ps | slack >= 0 | tile +9.0 ps; top +4.0 ps; flat -1.3 ps (a core port of tile 2 at FF) | `s14`; `s15`; `make checks` |
 | `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | `s14`, `s15` |
-| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 584.3 ps at SS, 424.0 ps at FF | `make checks` (`clock-levels`) |
-| Skew across the hierarchy | <= 100 ps | 82.4 ps at SS, 76.1 ps at FF | `make checks` (`clock-levels`) |
+| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 578.1 ps at SS, 405.4 ps at FF | `make checks` (`clock-levels`) |
+| Skew across the hierarchy | <= 100 ps | 62.4 ps at SS, 51.1 ps at FF | `make checks` (`clock-levels`) |
 | Local requests per cycle, conflict-free | 64 | 64 | bench `workload` |
 | Remote requests per cycle, permutation of tiles | 8 | 8 (uniform random targets: 5.01) | bench `remote` |
 | Local load latency | <= 5 cycles | 4 | bench `latency` |
 | Remote load latency | <= 9 cycles | 8 (host: 6) | bench `latency` |
 | Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`), `s14` |
 | Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
-| SLVT share | <= 28% of cells | 16.4% of the block (tile 13.7%, top's own 35.3%) | `make checks` (`vt-mix`) |
+| SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.6%) | `make checks` (`vt-mix`) |
 | Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.37%; top 1.05% (VSS) and 0.68% (VDD) with every tile at its run's 38.0 mW; top's grid before routing 1.31% | `s14`; `s16`; `make top-grid-drop` |
 | Manufacturability rules on the routed database | 0 violations | 0 at both levels (3 of 3 rules) | `make check-rules` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
-| Size | about 215,000 cells, 128 SRAMs | 252,520 placed cells (tile 27,540, top's own 32,200) and 128 SRAMs; synthesis 18,786 per tile | `t14`, `c14` |
+| Size | about 215,000 cells, 128 SRAMs | 249,032 placed cells (tile 27,540, top's own 28,712) and 128 SRAMs; synthesis 18,786 per tile | `t14`, `c16` |
 
 The tile's outline is 135.648 x 136.080 um and the block's 572.832 x
 296.460 um, a ratio of 1.93. The design of each level is described in
