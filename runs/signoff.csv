@@ -33,7 +33,7 @@ l1_tile,excepted_endpoints,0
 l1_tile,exceptions,4
 l1_tile,hold_slack_ns,0.00904
 l1_tile,period_ns,1.176
-l1_tile,power_mw,38.0202
+l1_tile,power_mw,37.3319
 l1_tile,setup_slack_ns,0.004664
 l1_tile,synth_cells,18786
 l1_tile,timed_endpoints,16542
