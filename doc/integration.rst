@@ -40,7 +40,19 @@ synchronised inside the block. ``rst_n`` must be low for at least four
 ``clk`` cycles. After every reset of the ``clk`` domain, software writes
 ``REGION_SIZE`` and then ``MAPPING`` before any core or the host sends a
 request, and changes them again only while the block is idle. SRAM contents
-survive a reset.
+survive a reset. For up to 8 ``pclk`` cycles after the ``clk`` domain leaves
+reset an APB access may still end with ``apb_pslverr`` = 1 and no effect, so
+software waits that long or repeats such an access.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS
+10.24 um apart at a pitch of 20.48 um. The static drop analysis feeds them
+at bumps of 16 um every 50 um per rail, as listed in
+``signoff/l1_cluster.power.toml``, and reads 0.81% of drop at 304 mW with
+every SRAM at 1.5 mW (run ``s20``). A chip grid that feeds the block less
+densely must redo that analysis.
 
 Test
 ----

@@ -491,3 +491,33 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,959
      - ``top_closure.rst``
+   * - ``s18``
+     - whole sign-off run of the tile of ``t14`` with the new checks of the bench
+     - sign-off, FAIL only on the stale mutant pending row (29 of 30 caught)
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 9,526
+     - ``signoff.csv``
+   * - ``s19``
+     - ``s18`` again without that row, figures recorded
+     - sign-off, PASS (27 checks)
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 9,526
+     - ``signoff.csv``
+   * - ``s20``
+     - whole sign-off run of the top of ``c16`` on the tile's run ``s19``, figures recorded
+     - sign-off, PASS (29 checks); drop 0.81%, mutants 29 of 30
+     - 7.2
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,633
+     - ``signoff.csv``
