@@ -222,7 +222,8 @@ top's grid alone, with every tile at its own run's 38.4 mW and the top's
 cells at an activity of 0.2, fed at the same bump points as the sign-off
 analysis and with the sheet and cut resistances that the sign-off analysis
 takes for the kit. It fails above the top's share of 2.5%. On the placed top
-of run ``c12`` it read 1.24% on VDD and 1.69% on VSS.
+of run ``c16`` it read 1.06% on VDD and 1.13% on VSS, against 0.63% and 0.81% in
+the sign-off analysis of the routed block (run ``s20``).
 
 Manufacturability rules
 -----------------------
