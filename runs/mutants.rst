@@ -16,8 +16,9 @@ These survive:
      - What it changes
      - Why no run sees it
    * - tile 2 and 108, block 24
-     - the age bit clear of slots 3 and 4, and the owner match of slot 5, in
-       the remote response buffer
+     - in the remote response buffer, the clearing of the age bits of
+       entries 5 and 6 when slot 3 or 4 is written, and the owner match of
+       entry 5
      - An entry lives at most 3 cycles, since its core's local requests are
        held back from the cycle after it is written, so at most 3 entries
        are valid at a write and the lowest free slot is at most 3. A probe
