@@ -66,3 +66,9 @@ max = 5
 [[goal]]
 figure = "bench_remote_load_latency"
 max = 9
+
+# Outline of eight tiles at 47% starting utilization and channels of at most 12 um,
+# frozen with the RTL (572.832 x 296.460 um)
+[[goal]]
+figure = "die_area_um2"
+max = 170000

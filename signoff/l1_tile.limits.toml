@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the 47% starting utilization, frozen with the RTL (135.648 x 136.080 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18500
