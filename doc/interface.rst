@@ -292,7 +292,10 @@ round-robin order. The outcome of every contention follows from that:
        plus one cycle for each older remote response to that core that is
        still waiting. The bound counts from the response's arrival at the
        tile; a remote request's own wait behind a local request at the head
-       of its port register comes on top.
+       of its port register comes on top. While a remote response waits for
+       a core, that core's local requests are not granted, so a tile never
+       holds more than three waiting remote responses for its eight cores
+       together.
    * - More than 8 remote requests open from one tile
      - The tile holds back further remote requests (its ports' ready falls
        once their queues fill) until responses return.

@@ -107,6 +107,17 @@ Credits and remote response buffer
   remote request per cycle. A credit returns when its response reaches the
   core response register.
 
+  The hold-back described under Response merge keeps the buffer far below
+  its size. A buffered response waits at most three cycles, and at most one
+  response is written per cycle, so no more than three entries are valid at
+  once and only entries 0 to 3 are ever written. This bound rests on an
+  argument over the pipeline, not a proof. ``make rsp-bound`` checks it in
+  every bench run with a monitor bound into each buffer, and fails once the
+  hold-back acts a cycle late (``make rsp-bound-bad``). The buffer keeps one
+  entry per credit all the same: that alone rules out overflow, whatever
+  the hold-back does, and the four unused entries cost about 190 flip-flops
+  per tile.
+
 Response merge
   Per core, the local response wins the core response register. A remote
   response that cannot go straight from the ``init`` response register is

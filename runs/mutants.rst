@@ -21,9 +21,12 @@ These survive:
        entry 5
      - An entry lives at most 3 cycles, since its core's local requests are
        held back from the cycle after it is written, so at most 3 entries
-       are valid at a write and the lowest free slot is at most 3. A probe
-       over all twelve runs saw slot 3 as the highest written. This is an
-       argument, not a proof, so these stay survivors.
+       are valid at a write and the lowest free slot is at most 3. This is
+       an argument, not a proof, so these stay survivors. ``make rsp-bound``
+       now checks the bound in all twelve runs with a monitor in each
+       buffer (at most 3 entries valid, none above entry 3 used), and fails
+       when the hold-back acts a cycle late (``make rsp-bound-bad``). It
+       shows that the entries stay unused, which leaves the mutants unseen.
    * - block 95
      - the ``clk`` side of the APB block acknowledges while it is not armed
      - The pclk side always sees the ``clk`` side down no later than it sees

@@ -18,10 +18,11 @@ latest_odb = $(lastword $(wildcard $(1)/place.odb $(1)/cts.odb $(1)/route.odb))
 latest_def = $(lastword $(wildcard $(1)/place.def $(1)/cts.def $(1)/route.def $(1)/final.def))
 stage_of = $(basename $(notdir $(call latest_odb,$(1))))
 
-.PHONY: checks flat-timing clock-levels utilization vt-mix channels xcheck scan-shift \
-	checks-bad flat-timing-bad clock-levels-bad utilization-bad vt-mix-bad channels-bad xcheck-bad scan-shift-bad
+.PHONY: checks flat-timing clock-levels utilization vt-mix channels xcheck scan-shift rsp-bound \
+	checks-bad flat-timing-bad clock-levels-bad utilization-bad vt-mix-bad channels-bad xcheck-bad scan-shift-bad \
+	rsp-bound-bad
 
-CHECK_TARGETS := flat-timing clock-levels utilization vt-mix channels xcheck scan-shift
+CHECK_TARGETS := flat-timing clock-levels utilization vt-mix channels xcheck scan-shift rsp-bound
 BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 # Every check, whatever the others give, then one line each
@@ -137,6 +138,14 @@ xcheck:
 	else sed -i '1i FAIL: unknown control outputs or no result' $(CHECKS)/xcheck.txt; status=1; fi; \
 	cat $(CHECKS)/xcheck.txt; exit $$status
 
+# Occupancy bound of the remote response buffers over every bench run, on the RTL with a monitor bound into
+# each buffer
+RSP_BOUND_SIM = $(SIM) $(call sim_top,l1_cluster_tb,$(XCHECK_CELL_MODELS))
+
+rsp-bound:
+	@mkdir -p $(CHECKS)
+	@sh scripts/rsp_bound.sh . $(CHECKS)/rsp-bound.txt $(RSP_BOUND_SIM)
+
 # Scan shift through every chain of each level's final netlist, in the simulator with the kit's cell models.
 # The kit models the RVT cells only, so the LVT and SLVT ones are renamed copies made at run time.
 SCAN := $(CHECKS)/scan-shift
@@ -182,6 +191,13 @@ expect_failure = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -5; \
   echo "$@: failure detected"
 
 BAD := tests/cases
+
+# The bound on a copy whose hold-back of local requests acts one cycle late
+rsp-bound-bad:
+	@rm -rf $(CHECKS)/bad/rsp_bound && mkdir -p $(CHECKS)/bad/rsp_bound
+	@cp -r rtl tb models scripts tests design.json $(CHECKS)/bad/rsp_bound/
+	@patch -s -p0 -d $(CHECKS)/bad/rsp_bound < $(BAD)/rsp_bound_bad/holdback.patch
+	@$(call expect_failure,sh scripts/rsp_bound.sh $(CHECKS)/bad/rsp_bound $(CHECKS)/bad/rsp_bound.txt $(RSP_BOUND_SIM),holds 4 entries)
 
 flat-timing-bad:
 	@mkdir -p $(CHECKS)/bad

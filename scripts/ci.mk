@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-mutants ci-layout ci-logic
+.PHONY: ci ci-function ci-mutants ci-layout ci-logic ci-checks
 
-ci: ci-function ci-mutants ci-layout ci-logic
+ci: ci-function ci-mutants ci-layout ci-logic ci-checks
 
 ci-function:
 	$(SIGNOFF) run signoff/l1_cluster.toml -j $(CI_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/l1_cluster.function
@@ -21,3 +21,6 @@ ci-layout: tile-place gate-tile gate-bad check-floorplan-tile check-floorplan-ba
 
 ci-logic: tile-place
 	sh scripts/ci_logic.sh
+
+# Own checks that need no layout, each with the bad input that it must fail on
+ci-checks: rsp-bound rsp-bound-bad check-abstract-bad
