@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed once before any design work, by reviewers who had
-taken no part in it and had only the requirements and the plan. They worked
-concrete cases through it in three passes: ordinary operation; limits,
-errors and mode changes; and the budgets. Each fault below was shown with a
-failing case and has been fixed in the plan. The last column names the
+The plan was reviewed once before any design work, from the requirements
+and the plan alone, in three passes over concrete cases: ordinary
+operation; limits, errors and mode changes; and the budgets. Each fault
+below was shown with a failing case and has been fixed in the plan. The last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
