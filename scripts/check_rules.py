@@ -288,12 +288,12 @@ def main():
     for name, faults, summary in results:
         if faults:
             failed += 1
-            report.append(f"FAIL {name}: {summary}")
+            report.append(f"FAIL {name}: {len(faults)} violations, {summary}")
             report.extend(f"    {fault}" for fault in faults[:50])
             if len(faults) > 50:
                 report.append(f"    and {len(faults) - 50} more")
         else:
-            report.append(f"PASS {name}")
+            report.append(f"PASS {name}: 0 violations")
     report.append("")
     report.append(f"{len(results) - failed} passed, {failed} failed")
     text = "\n".join(report) + "\n"
