@@ -16,8 +16,16 @@ if {[info exists ::env(ROUTE_HOOK)]} { source $::env(ROUTE_HOOK) }
 set reports [file normalize $::env(REPORTS_DIR)]
 set report $reports/eco_timing.rpt
 
+# Host and core inputs held early by the offset of the whole block's mean clock arrival
+proc hold_inputs_early {} {
+    global port_hold_offset
+    set inputs [get_ports -filter "direction == input" {core_* host_*}]
+    set_input_delay -min [expr {-$port_hold_offset}] {*}[at_mean_arrival clk] $inputs
+}
+
 # Timing of the routed top
 read_routed_parasitics $results/eco_start.spef
+hold_inputs_early
 set before [eco_figures]
 set out [open $report w]
 report_clock_arrivals clk $corners $out
@@ -74,6 +82,7 @@ write_verilog $results/eco.v
 
 # Timing after the change
 read_routed_parasitics $results/eco.spef
+hold_inputs_early
 set after [eco_figures]
 set out [open $report a]
 puts $out ""

@@ -79,6 +79,10 @@ set tile_clock_stages_max 6
 
 # Repair (ps)
 set hold_margin 5
+# The tiles' registers, which the block's constraints can't see, bring the mean clock arrival of the whole block
+# earlier than that of the top's own registers: 8 to 10 ps at FF in run c16. Host and core inputs are repaired
+# for hold as if they arrived that much earlier, so that they also meet hold against the whole block's mean.
+set port_hold_offset 10
 # Setup margin of the change round: sign-off of run c9 read the worst path 7 ps below the flow's figure
 set setup_margin 10
 
