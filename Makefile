@@ -204,12 +204,16 @@ top-grid-drop-bad: $(TOP)/place.odb $(TOP_TILE_VIEWS)
 top-grid-drop-bad-run:
 	$(call run_stage,l1_cluster,l1_cluster/grid_drop,$(TOP)/place.odb)
 
-# Pictures of the placed levels
+# Pictures of the placed levels, and of the routed block for the README
 PICTURE_WIDTH ?= 900
-pictures: doc/l1_tile_placed.png doc/l1_cluster_placed.png
+pictures: doc/l1_tile_placed.png doc/l1_cluster_placed.png doc/l1_cluster_routed.png
 doc/%_placed.png: $(BUILD)/%/place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(if $(filter l1_cluster,$*),$(abspath $(TILE)/l1_tile.lef))" \
 	  DEF=$< PNG=$@ WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+doc/l1_cluster_routed.png: $(TOP)/final.def $(TILE)/l1_tile.lef scripts/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(abspath $(TILE)/l1_tile.lef)" \
+	  DEF=$< PNG=$@ WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/picture_routed.tcl > $(TOP)/picture_routed.log 2>&1
 
 # Floorplan check, on the placed levels and on a bad case that must fail
 check-floorplan: check-floorplan-tile check-floorplan-top
