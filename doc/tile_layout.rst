@@ -156,8 +156,9 @@ Hand-off
    * - ``l1_tile.v``
      - netlist of the finished tile
    * - ``l1_tile_slow.spef``
-     - parasitics; the kit has one set of extraction rules, so the files of
-       the other corners are the same
+     - the router's own extraction, from which the timing views are written;
+       the hand-off parasitics in ``build/views/l1_tile`` come from
+       OpenROAD's extractor instead, as sign-off's do (integration notes)
    * - ``rules_report.txt``
      - the manufacturability rule check
 

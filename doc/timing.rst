@@ -159,3 +159,23 @@ the setup edge at 1141 ps. The grant must be back at tile 0 by the same
 Every input and output of the tile is driven by a ``BUFx4_ASAP7_75t_L`` and
 loaded with 5 fF, as at the block's ports. Timing views of the tile for the
 top are written without these driving cells.
+
+Figures that are estimates
+--------------------------
+
+The SRAM macro comes with a Liberty view at the typical corner only and with
+an abstract (LEF) but no layout. We time it at SS and FF from that typical
+view with a 10% derate instead of 5%, which covers the spread that we expect
+but is not a characterisation. Every figure that rests on the view or on the
+abstract is therefore an estimate:
+
+- setup and hold at SS and FF of paths that start or end at a bank, and the
+  tile's worst slack wherever such a path is the worst one;
+- the timing views of the tile and of the block at every corner, since they
+  are written with the SRAM's view in the timing graph;
+- the SRAM's share of power (its view at TT, raised to 1.5 mW per macro)
+  and the static drop computed from it;
+- design rule, LVS and antenna results inside the SRAM, whose cell is empty
+  in the GDS.
+
+The README's table and the integration notes mark these figures.
