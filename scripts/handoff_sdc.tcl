@@ -1,5 +1,6 @@
 # Hand-off constraints of one mode at one corner in plain SDC, from the hand-off views: sta -exit
-# scripts/handoff_sdc.tcl, with LIBS, NETLIST, DESIGN, SPEF, MODE, CORNER, SDC, WORK and OUT in the environment
+# scripts/handoff_sdc.tcl, with LIBS, NETLIST, DESIGN, SPEF, MODE, CORNER, SDC, WORK and OUT in the environment,
+# and for a mode other than func its file as BASE
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_verilog $::env(NETLIST)
@@ -45,6 +46,35 @@ proc output_delay {port side} {
     expr {[lindex $edges 5] + $uncertainty - $required}
 }
 
+# In shift mode scan_en holds every clock gate's test enable at 1, and OpenSTA then passes no clock through the
+# kit's gate, so the gated registers drop out of the mean arrival. Sign-off times them and finds the same mean in
+# both modes. A mode other than func therefore moves each budget by what the func file added to it: per port
+# and side, or for a port without a func budget, what func added to the inputs of the same clock.
+proc base_offsets {base raw} {
+    set pattern {^(set_(?:input|output)_delay) ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$}
+    set budgets {}
+    set handle [open $raw]
+    while {[gets $handle line] >= 0} {
+        if {[regexp $pattern $line -> command delay clock side port]} { dict set budgets $command,$side,$port $delay }
+    }
+    close $handle
+    set offsets {}
+    set handle [open $base]
+    while {[gets $handle line] >= 0} {
+        if {[regexp $pattern $line -> command delay clock side port] && [dict exists $budgets $command,$side,$port]} {
+            set offset [expr {$delay - [dict get $budgets $command,$side,$port]}]
+            dict set offsets $command,$side,$port $offset
+            if {$command eq "set_input_delay"} { dict set offsets $command,$side,clock:$clock $offset }
+        }
+    }
+    close $handle
+    return $offsets
+}
+
+if {$::env(MODE) ne "func"} {
+    set offsets [base_offsets $::env(BASE) $::env(WORK)/[file tail $::env(BASE)]]
+}
+
 # Each port budget counts from the register clock pin nearest the mean arrival. That pin's clock arrival at this
 # corner is taken into the delays, so the file needs no procedure and no internal pin, and holds for this corner
 # alone. An input is launched at the pin's late arrival for setup and its early one for hold. An output that no
@@ -60,10 +90,19 @@ set unreached 0
 while {[gets $source line] >= 0} {
     if {[string match "#*" $line]} continue
     if {[regexp $pattern $line -> command direction delay before side middle pin after]} {
-        if {$direction eq "input"} {
+        regexp {\[get_ports \{([^\}]+)\}\]} $after -> port
+        regexp {\[get_clocks \{(\S+)\}\]} $before -> clock
+        if {[info exists offsets]} {
+            if {[dict exists $offsets $command,$side,$port]} {
+                set value [expr {$delay + [dict get $offsets $command,$side,$port]}]
+            } elseif {$direction eq "input" && [dict exists $offsets $command,$side,clock:$clock]} {
+                set value [expr {$delay + [dict get $offsets $command,$side,clock:$clock]}]
+            } else {
+                error "handoff_sdc: the func file has no budget like that of $port ($side)"
+            }
+        } elseif {$direction eq "input"} {
             set value [expr {$delay + [reference_arrival $pin $side]}]
         } else {
-            regexp {\[get_ports \{([^\}]+)\}\]} $after -> port
             set value [output_delay $port $side]
             if {$value eq ""} {
                 set value $delay
