@@ -2,35 +2,89 @@ Integration notes
 =================
 
 These notes are for the team that places ``l1_cluster`` in the accelerator.
-The ports, registers and behaviour are in the interface page; the structure
-and budgets are in the plan.
+The ports, registers and behaviour are in the interface page, and the
+structure and budgets are in the plan. Figures come from the release run
+named in the README, unless another run is named.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle about twice as wide as it is tall. The 64 core ports
+The block is 572.832 x 296.460 um (169,822 um2), a rectangle about twice as
+wide as it is tall, and each tile is 135.648 x 136.080 um. The 64 core ports
 leave on the north edge (cores 0 to 31, tiles 0 to 3) and the south edge
 (cores 32 to 63, tiles 4 to 7), each tile's eight cores west to east in the
 core partitions' pin order. The order of one core's signals is the same on
 every tile and is kept in ``flow/l1_tile/pin_order.txt``. The cores abut the
 block, so their port registers and ours face each other across the edge.
 ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB port, the host and DMA
-port and the scan ports enter on the west edge.
+port and the scan ports enter on the west edge. Signal pins are on M5 (north
+and south) and M4 (west).
 
 The block routes signals on M1 to M7 and carries its supply mesh on M8 and
 M9. One M7 track in four is left free over the whole block for the chip's
-network-on-chip, which may route over it on those tracks without a
-blockage of its own.
+network-on-chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Reserved tracks
+     - Track pitch
+   * - M7
+     - vertical
+     - x = 0.208 um plus every multiple of 0.256 um, 2,237 tracks over the
+       block
+     - 0.064 um
+
+The block's abstract blocks M7 only in strips over the other three tracks of
+each group, so a wire of the minimum width (0.032 um) on a reserved track
+keeps the minimum spacing to every strip. ``make check-abstract`` reads the
+written LEF back and fails if an M7 obstruction or pin meets a reserved
+track, or if VDD or VSS lacks pins on M8 and M9. ``make check-abstract-bad``
+runs it on a small abstract blocked over the whole of M7, which must fail.
 
 Clocks and timing
 -----------------
 
-``clk`` reaches every flip-flop and SRAM clock pin of the block within
-590 ps of the block's clock pin, so the core partitions balance to that
-insertion delay. Core port budgets are 470 ps outside the block for inputs
-and outputs, counted from the mean clock arrival at the block's registers;
-the host and DMA port has 590 ps and the APB port 5 ns. ``pclk`` is
-asynchronous to ``clk``.
+``clk`` runs at 850 MHz (1176 ps) and ``pclk`` at 100 MHz, asynchronous to
+``clk``. Core port budgets are 470 ps outside the block for inputs and
+outputs, counted from the mean clock arrival at the block's registers. The
+host and DMA port has 590 ps and the APB port 5 ns.
+
+The chip should balance the core partitions to the block's clock arrival as
+the flat check of both levels measures it. The block's Liberty view gives its
+own figure as the clock tree path from ``clk``:
+
+.. list-table:: Clock arrival from the block's ``clk`` pin (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - Earliest and latest register or SRAM clock pin, mean of early and late
+     - 482.6 to 546.9
+     - 333.3 to 386.1
+     - flat check (``make checks``, ``clock-levels``)
+   * - Latest late arrival (limit 590) and skew (limit 100)
+     - 583.1 and 64.3
+     - 411.0 and 52.8
+     - flat check
+   * - Mean arrival at the top's own registers, from which the port budgets
+       count in sign-off
+     - 523.5
+     - 364.6
+     - sign-off
+   * - Clock tree path in the Liberty view, minimum and maximum, rising, at
+       an input transition of 20 ps
+     - 462.8 and 541.0
+     - 321.6 and 382.8
+     - ``l1_cluster_slow.lib``, ``l1_cluster_fast.lib``
+
+The flat check reads both levels' netlists and the hand-off parasitics in one
+session. The Liberty figures span the earliest to the latest register that
+the view's arcs reach, with the view's derates.
 
 Resets and start-up
 -------------------
@@ -44,56 +98,201 @@ survive a reset. For up to 8 ``pclk`` cycles after the ``clk`` domain leaves
 reset an APB access may still end with ``apb_pslverr`` = 1 and no effect, so
 software waits that long or repeats such an access.
 
-Supply
-------
+Supply and power
+----------------
 
 The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS
-10.24 um apart at a pitch of 20.48 um. The static drop analysis feeds them
-at bumps of 16 um every 50 um per rail, as listed in
-``signoff/l1_cluster.power.toml``, and reads 0.81% of drop at 304 mW with
-every SRAM at 1.5 mW (run ``s20``). A chip grid that feeds the block less
-densely must redo that analysis.
+10.24 um apart at a pitch of 20.48 um, and its M8 straps below them. The
+static drop analysis feeds the M9 straps at bumps of 16 um every 50 um per
+rail, as listed in ``signoff/l1_cluster.power.toml``. A chip grid that feeds
+the block less densely must redo that analysis.
+
+.. list-table:: Power at TT from the sign-off run's workload
+   :header-rows: 1
+
+   * - Mode
+     - Block
+     - Each tile
+     - Workload
+   * - ``func``
+     - 304.2 mW, of which 298.7 mW in the eight tiles and 5.5 mW in the
+       top's own cells and wires
+     - 37.3 mW, of which 23.6 mW in its 16 SRAMs
+     - bench ``workload``: every core loads and stores each cycle without
+       conflicts, ``clk`` at 1.176 ns and ``pclk`` at 10 ns
+   * - ``shift``
+     - not measured
+     - not measured
+     - sign-off reports power for the functional mode only
+
+Each SRAM carries at least 1.5 mW, its Liberty figure raised to the limit's
+assumption, so the SRAM share is an estimate. Static drop with these
+currents is 0.81% on VSS and 0.63% on VDD at the block and 0.37% in a tile.
 
 Test
 ----
 
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode``
-high. There are 70 chains: eight per tile, five for the top's ``clk``
-flip-flops and one for its ``pclk`` flip-flops. The chain order is written
-with the netlist.
+high. The chains invert, since the scan flip-flop has only an inverted
+output; the order and the inversion at each position are written with the
+netlist of each level (``scan_chains.txt`` beside it in the build folder).
+``make scan-shift`` shifts a pattern through every chain of the final
+netlists.
+
+.. list-table:: Scan chains of ``l1_cluster``
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Pins
+   * - 8t + k for tile t = 0 to 7 and k = 0 or 4
+     - ``clk``
+     - 447
+     - ``scan_in[8t+k]``, ``scan_out[8t+k]``
+   * - 8t + k for tile t = 0 to 7 and k = 1 to 3 or 5 to 7
+     - ``clk``
+     - 448
+     - ``scan_in[8t+k]``, ``scan_out[8t+k]``
+   * - 64, 65, 67
+     - ``clk``
+     - 513
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 66, 68
+     - ``clk``
+     - 514
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 69
+     - ``pclk``
+     - 24
+     - ``scan_in[69]``, ``scan_out[69]``
+
+Chains 0 to 63 are the tiles' own chains, taken straight to the block's pins;
+chains 64 to 68 hold the top's ``clk`` flip-flops and chain 69 its ``pclk``
+flip-flops.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/views/NAME/``,
 where NAME is ``l1_cluster`` for the block and ``l1_tile`` for the tile.
+``make signoff`` builds them from the sources along with both layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Built by
    * - ``NAME.gds``
-     - The final layout, as the flow streamed it
+     - The final layout, streamed by KLayout with the cells' layouts. The
+       SRAMs are empty cells.
+     - ``make tile`` and ``make top``
    * - ``NAME.lef``
-     - The abstract. The block's is written from its final database, and
-       the tile's is the one that the block was built with
+     - The abstract. The block's keeps the reserved M7 tracks open and has
+       its supply pins on M8 and M9. The tile's is the one that the block was
+       built with and blocks every layer it uses.
+     - ``make views`` (the tile's with ``make tile``)
    * - ``NAME.v``
      - The final netlist, with the scan chains
+     - ``make tile`` and ``make top``
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
-     - Timing views at the SS, TT and FF corners
+     - Timing views at SS, TT and FF, each written in a run that loads its
+       corner alone, from the functional constraints without their input
+       driving cells. The block's time each tile by the tile's view of the
+       same corner.
+     - ``make views``
    * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
-     - Parasitics extracted from the final layout
-   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - The constraints of the functional and the shift mode
+     - Parasitics extracted from the final DEF by OpenROAD's extractor with
+       the platform's via resistances, as sign-off extracts them. The kit
+       has one set of extraction rules, so the three files are equal.
+     - ``make views``
+   * - ``NAME.MODE.CORNER.sdc``
+     - Constraints in plain SDC for the modes ``func`` and ``shift`` at the
+       corners ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF). Each file
+       holds for its own corner only, because the port budgets are resolved
+       into numbers against that corner's clock arrival.
+     - ``make views``
+   * - ``NAME.rules.txt``
+     - The manufacturability rule check of the routed level: each rule, the
+       items checked and the violations
+     - ``make views``
 
-Each timing view is written in a run that loads its corner alone, from the
-functional constraints without their input driving cells, because the view
-would otherwise count the driver into every arc. The block's views time each
-tile by the tile's view of the same corner. The kit has one set of
-extraction rules, so the three SPEF files of a level hold the same
-parasitics, each extracted in its own corner's run. Views that rest on the
-typical-only Liberty of the SRAM macro are estimates at the slow and fast
-corners. The SDC files take the mean clock arrival, from which the port
-budgets count, from a procedure that comes with the sign-off command, so
-they can only be read where that command is installed.
+The constraints that the flow and sign-off read (``constraints/``) place each
+port budget at the mean clock arrival through a procedure that comes with the
+sign-off command. The hand-off SDC files need no such procedure. Each is
+written by OpenSTA from the hand-off netlist, parasitics and Liberty of its
+corner after that procedure has run: an input's delay takes the late (setup)
+or early (hold) clock arrival of the register that the procedure chose, and
+an output's delay takes the required time that the timer gives its worst
+path, which includes any clock path that its register shares with that
+register. ``make check-handoff`` reads each file in a plain OpenSTA session
+with the hand-off netlist, Liberty and SPEF, and compares the worst setup and
+hold slack of each level and mode at SS and FF with the sign-off run.
+``make check-handoff-bad`` does the same with the budgets left at the clock's
+ideal edge, which must fail.
+
+.. list-table:: Worst slack from the hand-off views in OpenSTA against sign-off (ps)
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup
+     - Sign-off
+     - Hold
+     - Sign-off
+   * - tile, func, SS
+     - 3.40
+     - 4.66
+     - 26.87
+     - 26.87
+   * - tile, func, FF
+     - 60.19
+     - 60.54
+     - 8.71
+     - 9.04
+   * - tile, shift, SS
+     - 7019.27
+     - 7020.50
+     - 33.72
+     - 26.87
+   * - tile, shift, FF
+     - 7417.05
+     - 7417.40
+     - 10.72
+     - 9.04
+   * - block, func, SS
+     - 7.22
+     - 7.22
+     - 33.56
+     - 33.56
+   * - block, func, FF
+     - 259.16
+     - 260.95
+     - 8.66
+     - 7.50
+   * - block, shift, SS
+     - 731.98
+     - 731.98
+     - 26.85
+     - 28.80
+   * - block, shift, FF
+     - 869.87
+     - 871.10
+     - 9.20
+     - 7.50
+
+All but one figure agree within 2 ps. The tile's shift-mode hold at SS does
+not: sign-off's worst path there ends at a register behind a bank's clock
+gate, and in shift mode ``scan_en`` holds the gate's test enable at 1, with
+which OpenSTA passes no clock through the kit's view of the gate. Those
+registers are left untimed in that session. The same path reads 26.87 ps in
+both tools in functional mode. The shift-mode budgets are resolved against
+the functional mode's clock arrival for the same reason, since sign-off
+finds the same mean arrival in both modes. A team that times shift mode with
+the kit's Liberty should expect this, and time the registers behind clock
+gates with a view of the gate whose clock arc carries no condition.
+
+Views that rest on the SRAM macro's typical-only Liberty, or on its abstract,
+are estimates, as the timing page explains: setup and hold at SS and FF on
+paths through a bank, both levels' timing views, the SRAM's share of power
+and drop, and every layout check inside the SRAM.

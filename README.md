@@ -10,55 +10,59 @@ hardened as eight identical `l1_tile` partitions (8 cores and 16 banks each)
 under a top that holds the cluster crossbar, the host port and the register
 block, and is closed under the product's manufacturability rules.
 
-![Placed block: two rows of four tiles around the crossbar spine](doc/l1_cluster_placed.png)
+![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
-**Status: both levels pass sign-off; the clean-checkout confirmation is still
-to run.** Both levels are routed and have a GDS, and the whole sign-off run of
-each ends SIGNOFF PASS: the tile in run `s19` (27 checks) and the block in run
-`s20` (29 checks, its `levels` check on the tile's run). The project's own
-checks pass on the same layouts (`make checks` with the final netlists and
-extracted parasitics, `make check-rules`, `make top-grid-drop`), and
-`signoff/pending` is empty. These runs judged layouts that the flow of this
-commit built in the working build folder. The last `make signoff` from a clean
-checkout (run `s16`) was of an earlier commit, before the last RTL change; it
-rebuilt both levels in 51.5 min and reproduced the tile's recorded figures.
-A clean-checkout `make signoff` of this commit has not been run. The RTL was frozen at commit `f95ad09`; since then two changes went in, each with
-its reason: the test-mode reset bypass behind a wrapper (commit `98f67b4`,
-from the crossing check of runs `s5` and `s7`), and the APB register block's
-clk side waiting for the pclk side's echo of its down state after a reset
-(from the testbench's sweep of short `clk` resets, which found a write that
-ended with an error and still changed the mapping). Later RTL changes need a
-reason from a report, a review or a failing test.
+**Status: release 1.0.** Release 1.0 is the commit tagged `v1.0`. A
+`make signoff` from a clean checkout of that commit, run `s22`, rebuilt both
+levels from the RTL and ended SIGNOFF PASS for the tile (28 checks) and for
+the block (29 checks, its `levels` check on the tile's run of the same GDS),
+and the project's own checks passed on those layouts: `make checks` on the
+hand-off netlists and parasitics, `make check-rules`, `make top-grid-drop`,
+`make check-abstract` and `make check-handoff`. The sign-off command's
+release run (`--release`) then passed at both levels on the same layouts
+(run `s23`). `signoff/pending` is empty. What stays open is listed in
+`doc/release.rst`: thin margins, figures that rest on the SRAM's
+typical-only view and abstract, and four mutant survivors. The RTL was
+frozen at commit `f95ad09`; two later changes went in, each with its reason
+(the test-mode reset bypass behind a wrapper, commit `98f67b4`, and the APB
+block's wait for its echo after a `clk` reset, commit `9cb48a9`).
 
 ## Targets and results
 
-The layout figures come from the tile of run `t14` and the top of run `c16`;
-`runs/runs.rst` lists every layout and sign-off run, and `runs/signoff.csv`
-holds the recorded sign-off figures of `s19` and `s20`.
+Figures come from run `s22` unless another source is named: the sign-off run
+of each level, and the project's own checks on the same layouts. Figures
+marked *estimate* rest on the SRAM's typical-only Liberty view or its
+abstract (timing page, Figures that are estimates). `runs/runs.rst` lists
+every layout and sign-off run, and `runs/signoff.csv` holds the recorded
+sign-off figures.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +4.7 ps; top +7.2 ps; flat across both levels +16.2 ps | `s19`; `s20`; `make checks` |
-| Hold at FF and SS, 8 ps | slack >= 0 | tile +9.0 ps; top +9.0 ps; flat +0.6 ps | `s19`; `s20`; `make checks` |
-| `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | `s19`, `s20` |
-| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 578.1 ps at SS, 405.4 ps at FF | `make checks` (`clock-levels`) |
-| Skew across the hierarchy | <= 100 ps | 62.4 ps at SS, 51.1 ps at FF | `make checks` (`clock-levels`) |
+| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +4.7 ps; block +7.2 ps; flat across both levels +8.0 ps (*estimate* on paths through a bank) | sign-off; `make checks` (`flat-timing`) |
+| Hold at FF and SS, 8 ps | slack >= 0 | tile +9.0 ps; block +7.5 ps; flat +6.1 ps (*estimate* on paths through a bank) | sign-off; `make checks` |
+| `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | sign-off |
+| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 583.1 ps at SS, 411.0 ps at FF | `make checks` (`clock-levels`) |
+| Skew across the hierarchy | <= 100 ps | 64.3 ps at SS, 52.8 ps at FF | `make checks` (`clock-levels`) |
 | Local requests per cycle, conflict-free | 64 | 64 | bench `workload` |
 | Remote requests per cycle, permutation of tiles | 8 | 8 (uniform random targets: 5.01) | bench `remote` |
 | Local load latency | <= 5 cycles | 4 | bench `latency` |
 | Remote load latency | <= 9 cycles | 8 (host: 6) | bench `latency` |
-| Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`), `s19` |
+| Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`) |
+| Outline | tile <= 18,500 um2, block <= 170,000 um2 | 18,459 um2 (135.648 x 136.080 um); 169,822 um2 (572.832 x 296.460 um) | sign-off (`goals`) |
 | Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
-| SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.6%) | `make checks` (`vt-mix`) |
-| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% top | tile 0.37%; top 0.81% (VSS) and 0.63% (VDD) with every tile at its run's 37.3 mW; top's grid before routing 1.13% | `s19`; `s20`; `make top-grid-drop` |
-| Manufacturability rules on the routed database | 0 violations | 0 at both levels (3 of 3 rules) | `make check-rules` |
+| SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.5%) | `make checks` (`vt-mix`) |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.37%; block 0.81% (VSS) and 0.63% (VDD) with every tile at its run's 37.3 mW (*estimate*: SRAM current); grid before routing 1.13% | sign-off; `make top-grid-drop` |
+| Power at TT, functional workload | none | block 304.2 mW, tile 37.3 mW (*estimate*: SRAM share) | sign-off (`power`) |
+| Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make check-rules` |
+| Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked | `make check-abstract` |
+| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 15 of 16 worst slacks (both levels, both modes, SS and FF); the tile's shift hold at SS explained in the integration notes | `make check-handoff` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
-| Size | about 215,000 cells, 128 SRAMs | 249,032 placed cells (tile 27,540, top's own 28,712) and 128 SRAMs; synthesis 18,786 per tile | `t14`, `c16` |
-| Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 95.6%; top 29 of 30, 99.5% / 97.5% | `s19`; `s20` |
+| Size | about 215,000 cells, 128 SRAMs | 249,104 placed cells (tile 27,540, top's own 28,784) and 128 SRAMs; synthesis 18,786 per tile | `make checks` (`vt-mix`), sign-off (`size`) |
+| Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 95.6%; block 29 of 30, 99.5% / 97.5% | sign-off |
+| Remote response buffer | no overflow | at most 3 of 8 entries valid in every bench run | `make checks` (`rsp-bound`) |
 
-The tile's outline is 135.648 x 136.080 um and the block's 572.832 x
-296.460 um, a ratio of 1.93. The design of each level is described in
-`doc/tile_layout.rst` and `doc/top_layout.rst`.
+The design of each level is described in `doc/tile_layout.rst` and
+`doc/top_layout.rst`.
 
 ## Using the repository
 
@@ -67,11 +71,13 @@ The tile's outline is 135.648 x 136.080 um and the block's 572.832 x
 | `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
 | `make tile top` | Both levels from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing and the change round |
 | `make top-grid-drop` | The static drop of the placed top's supply grid at the bump points, before routing (`top-grid-drop-bad` must fail) |
-| `make views` | The hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views` | The hand-off views of both levels: GDS, LEF, netlist, and Liberty, SPEF and plain SDC per corner, with the rule-check reports (`doc/integration.rst` lists them) |
 | `make checks` | The project's own checks beside sign-off |
-| `make signoff` | Both levels rebuilt to GDS and views with the rule check and the grid drop run, the sign-off command on each, then `make checks` |
+| `make check-abstract`, `make check-handoff` | The block's abstract against the reserved M7 tracks, and the hand-off SDC in plain OpenSTA against the sign-off figures (each has a `-bad` case that must fail) |
+| `make signoff` | Both levels rebuilt to GDS and views with the rule check and the grid drop run, the sign-off command on each, then `make checks`, `check-abstract` and `check-handoff` |
 
-The project needs the installed sign-off command `signoff`, OpenROAD and
+The project needs the installed sign-off command `signoff`, which judges
+each level, and OpenROAD and
 OpenSTA, Verilator, KLayout, Python 3 and the ASAP7 platform under
 `$FLOW_HOME`, together with the team's synthesis, place-and-route, simulation
 and equivalence tools, which `tools/README.rst` names with their versions and
@@ -85,6 +91,7 @@ the steps they run. Builds go to `build/`.
 - `doc/floorplan.rst` and `doc/timing.rst`: floorplan, grid and the derived
   budgets.
 - `doc/design_review.rst`: the review of the plan and what covers each fault.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, with the hand-off views.
+- `doc/release.rst`: what release 1.0 contains and its known limitations.
 - `runs/`: the table of runs and the records of those that decided
   something.
