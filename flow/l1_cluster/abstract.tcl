@@ -3,10 +3,12 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
 
+# The router's parasitics stay in the work folder: the hand-off SPEF beside the views comes from the extraction
+# that sign-off uses, and a file of the same name here would race with it.
 set role $::env(CORNER_ROLE)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/l1_cluster_$role.spef
-read_spef $results/l1_cluster_$role.spef
+write_spef $::env(REPORTS_DIR)/l1_cluster_$role.spef
+read_spef $::env(REPORTS_DIR)/l1_cluster_$role.spef
 read_sdc $::env(SDC_FILE)
 write_timing_model -library_name l1_cluster_$role -cell_name l1_cluster $results/l1_cluster_$role.lib
 
