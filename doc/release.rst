@@ -2,10 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 of ``l1_cluster`` is the commit tagged ``v1.0``. It was built
-from a clean checkout of that commit by ``make signoff`` in run ``s22``,
+from a clean checkout of that commit by ``make signoff`` in run ``s24``,
 which ended SIGNOFF PASS at both levels with every check of the project
 passing, and the sign-off command's release run (``--release``) passed at
-both levels on the same layouts in run ``s23``. Later commits add only the
+both levels on the same layouts in run ``s25``. Later commits add only the
 records of these runs.
 
 Contents

@@ -86,21 +86,22 @@ than the median by more than half that buffer's delay (tiles 3 and 7 in
 (``scripts/clock_levels.tcl``), run on the final netlists and extracted
 parasitics of both levels, times the whole hierarchy:
 
-.. list-table:: Clock across the levels, every register and SRAM clock pin, run ``c16``
+.. list-table:: Clock across the levels, every register and SRAM clock pin
    :header-rows: 1
 
    * - Corner
-     - Latest arrival (ps)
-     - Skew (ps)
+     - ``c16``, router's parasitics: latest arrival and skew (ps)
+     - ``c17`` (run ``s22``), sign-off's parasitics (ps)
    * - SS
-     - 578.1 (limit 590)
-     - 62.4 (limit 100)
+     - 578.1 and 62.4
+     - 583.1 and 64.3 (limits 590 and 100)
    * - FF
-     - 405.4
-     - 51.1
+     - 405.4 and 51.1
+     - 411.0 and 52.8
 
 The latest arrival is that of a response buffer register of the cluster
-crossbar, 12 ps inside the limit. A deeper top tree must give up delay
+crossbar, 7 ps inside the limit with the heavier parasitics of OpenROAD's
+extractor, which the hand-off and the flat checks now use. A deeper top tree must give up delay
 buffers in front of the tile pins.
 
 Routing
@@ -148,6 +149,14 @@ stages, which were sized on estimated clocks and wires, and the delay buffers
 of late tile pins. In ``c12`` four such hold buffers (149 ps at SS) sat on a
 host input path that then missed setup by 1.1 ps with 60 ps of hold slack
 left at FF. Every port keeps its buffer through all repairs.
+
+Host and core inputs are repaired for hold as if they arrived 10 ps early.
+Their budgets count from the mean clock arrival of the top's own registers,
+since the top's constraints see each tile as one cell, but the chip counts
+them from the mean over every register of the block, the tiles' included,
+which lies about 8 ps earlier at FF. Without the offset the flat check of
+both levels missed hold at FF by 0.33 ps on ``host_req_wdata[0]`` (run
+record ``clean_signoff.rst``). The offset cost 72 cells.
 
 .. list-table:: Run ``c16``
    :header-rows: 1

@@ -521,3 +521,43 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,633
      - ``signoff.csv``
+   * - ``s21``
+     - ``make signoff`` from a clean checkout of commit ``49d5230``: both levels rebuilt, 42.2 min
+     - sign-off, PASS at both levels (28 and 29 checks), own checks pass; every figure as in ``s19`` and ``s20``
+     - 7.2
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,633
+     - ``clean_signoff.rst``
+   * - ``c17``
+     - host and core inputs repaired for hold 10 ps early, against the whole block's mean clock arrival
+     - change round, GDS, views; flat hold at FF +6.1 ps with sign-off's parasitics (``c16``: -0.3)
+     - 15.4
+     -
+     - 8.7
+     - 0
+     - 0
+     - 3,643
+     - ``clean_signoff.rst``
+   * - ``s22``
+     - ``make signoff`` from a clean checkout of commit ``e75f8cf``, with ``c17`` and the hand-off views, 59.3 min
+     - sign-off, PASS at both levels (28 and 29 checks), own checks pass; the block's view run and the hand-off SPEF copy wrote one file, in make's order
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,643
+     - ``clean_signoff.rst``
+   * - ``s23``
+     - ``--release`` runs of both levels on the layouts of ``s22``
+     - release, PASS at both levels
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,643
+     - ``clean_signoff.rst``

@@ -1,0 +1,149 @@
+Clean-checkout sign-off and release 1.0
+=======================================
+
+Each run here is one ``make signoff`` in a fresh clone with an empty build
+folder, at a fixed thread count (4 threads a tool, ``-j 8`` in sign-off),
+which rebuilds both levels from the RTL, writes the views, runs the sign-off
+command on each level, the tile first, and then the project's own checks.
+
+``s21``: the layouts of ``s19`` and ``s20`` rebuilt
+---------------------------------------------------
+
+Commit ``49d5230``, with the locked outline goals (tile at most 18,500 um2,
+block at most 170,000 um2). Wall time 42.2 min. Both levels ended SIGNOFF
+PASS, the tile with 28 checks and the block with 29, and every own check
+passed. Every recorded figure came out as in ``s19`` and ``s20``:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  goals        5 of 5 items passed
+   PASS  record       22 of 22 items passed
+   setup_slack_ns 0.0047 (tile) 0.0072 (block), hold_slack_ns 0.009 (both), ir_drop_pct 0.368 and 0.809
+
+``lock`` reads N/A in a clone, since the locked files are compared only in
+the project folder.
+
+Parasitics of the hand-off, and hold across the hierarchy
+---------------------------------------------------------
+
+The hand-off SDC files were checked against sign-off in plain OpenSTA on the
+layouts of ``s21``. With the views' parasitics, which the router's own
+extractor wrote, the block's worst setup path read 15.10 ps against
+sign-off's 7.23 ps. The path was the same; the router's extraction put about
+9 ps less delay along its 32 stages. OpenROAD's extractor with the
+platform's via resistances wrote a SPEF equal to sign-off's, and with it the
+block read 7.23 ps of setup and 35.78 ps of hold, as sign-off did. The
+hand-off parasitics now come from that extractor.
+
+The flat check of both levels then read hold inside the tiles with these
+parasitics, and failed at FF by 0.33 ps (0.11 ps in OpenSTA):
+
+.. code-block:: text
+
+   Startpoint: host_req_wdata[0] (input port clocked by clk)
+   Endpoint: u_host_port.u_request.spare_q[15]$_DFFE_PP_
+      331.56 ^ g_tile[0].u_tile/g_core[4].u_port.u_port.head_q[49]$_DFFE_PP_/CLK
+      331.56 v input external delay
+      407.31   data arrival time
+      407.64   data required time
+       -0.33   slack (VIOLATED)
+
+The input budget counts from the whole block's mean clock arrival, and the
+tiles' registers bring that mean about 8 ps earlier than the mean of the
+top's own registers, from which the top's own constraints count. Sign-off of
+the block read the same path at +8.23 ps. The change round now repairs host
+and core inputs for hold as if they arrived 10 ps earlier
+(``port_hold_offset``). That top, ``c17``, took 72 cells more than ``c16``,
+and the flat hold at FF rose to +7.3 ps (func) and +6.1 ps (shift). The
+block's own hold at FF went from 9.0 to 7.5 ps, on a scan path inside the
+crossbar buffers that the repair left at its 5 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``s21`` (``c16``)
+     - ``c17``
+   * - Flat setup, SS (sign-off's parasitics)
+     - 8.0 ps
+     - 8.0 ps
+   * - Flat hold, FF (sign-off's parasitics)
+     - -0.3 ps
+     - 6.1 ps
+   * - Block hold, sign-off
+     - 9.0 ps
+     - 7.5 ps
+   * - Latest clock arrival and skew, SS
+     - 578.1 ps and 62.4 ps (router's parasitics)
+     - 583.1 ps and 64.3 ps
+   * - Top's own cells
+     - 28,712
+     - 28,784
+
+``s22`` and ``s23``: the first build of the release candidate
+--------------------------------------------------------------
+
+Commit ``e75f8cf``, with ``c17``, the hand-off views and their checks. Wall
+time 59.3 min, the tile's release run alongside. Both levels ended SIGNOFF
+PASS and every own check passed, with the figures of the README:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   rsp-bound     PASS  PASS: no remote response buffer held more than 3 entries or used one above entry 3
+   check_abstract: PASS, 9898 rectangles read, 2237 reserved M7 tracks checked, VDD and VSS pinned on M8 and M9
+   PASS: 0 of 16 slacks differ from sign-off by more than 2.0 ps or could not be read; 1 more differ as the integration notes explain
+
+The release runs of ``s23`` passed at both levels on those layouts. A
+comparison with the trial build of the same layouts showed one fault in the
+views, though. The block's view run wrote the router's parasitics under the
+name of the hand-off SPEF, beside the copy of OpenROAD's extraction, so which
+one the folder kept depended on make's order. In ``s22`` all three files came
+from OpenROAD's extractor; in the trial build the typical and fast ones did
+not, and OpenSTA read the block's FF hold 1.2 ps away from sign-off. The
+view run now keeps its parasitics in the work folder, and the release is
+built again from that commit.
+
+Rule-check reports of the hand-off
+----------------------------------
+
+``make views`` puts each level's manufacturability rule check beside its
+views (``NAME.rules.txt``). From ``s22``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rule
+     - Items checked
+     - Violations
+   * - ``l1_tile``
+     - clock trunks on M4 and M5
+     - 155 clock nets, 6,733.4 um of wire, 9.6 um of it off M4 and M5 in
+       pieces of at most 1 um that reach pins
+     - 0
+   * - ``l1_tile``
+     - a free site beside cells with six or more signal pins
+     - 7,536 placed cells of 150 such masters
+     - 0
+   * - ``l1_tile``
+     - nothing on the reserved M7 tracks
+     - the tile routes on M1 to M5 only
+     - 0
+   * - ``l1_cluster``
+     - clock trunks on M6 and M7
+     - 226 clock nets, 18,461.2 um of wire, 61.4 um of it off M6 and M7 in
+       pieces of at most 1 um that reach pins
+     - 0
+   * - ``l1_cluster``
+     - a free site beside cells with six or more signal pins
+     - 3,451 placed cells of 150 such masters
+     - 0
+   * - ``l1_cluster``
+     - nothing on the reserved M7 tracks
+     - 120,801 shapes on M7 against the tracks at x = 0.208 um plus
+       multiples of 0.256 um
+     - 0

@@ -13,14 +13,14 @@ block, and is closed under the product's manufacturability rules.
 ![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
 **Status: release 1.0.** Release 1.0 is the commit tagged `v1.0`. A
-`make signoff` from a clean checkout of that commit, run `s22`, rebuilt both
+`make signoff` from a clean checkout of that commit, run `s24`, rebuilt both
 levels from the RTL and ended SIGNOFF PASS for the tile (28 checks) and for
 the block (29 checks, its `levels` check on the tile's run of the same GDS),
 and the project's own checks passed on those layouts: `make checks` on the
 hand-off netlists and parasitics, `make check-rules`, `make top-grid-drop`,
 `make check-abstract` and `make check-handoff`. The sign-off command's
 release run (`--release`) then passed at both levels on the same layouts
-(run `s23`). `signoff/pending` is empty. What stays open is listed in
+(run `s25`). `signoff/pending` is empty. What stays open is listed in
 `doc/release.rst`: thin margins, figures that rest on the SRAM's
 typical-only view and abstract, and four mutant survivors. The RTL was
 frozen at commit `f95ad09`; two later changes went in, each with its reason
@@ -29,7 +29,7 @@ block's wait for its echo after a `clk` reset, commit `9cb48a9`).
 
 ## Targets and results
 
-Figures come from run `s22` unless another source is named: the sign-off run
+Figures come from run `s24` unless another source is named: the sign-off run
 of each level, and the project's own checks on the same layouts. Figures
 marked *estimate* rest on the SRAM's typical-only Liberty view or its
 abstract (timing page, Figures that are estimates). `runs/runs.rst` lists
