@@ -266,9 +266,9 @@ ideal edge, which must fail.
      - 33.56
      - 33.56
    * - block, func, FF
-     - 259.16
+     - 261.56
      - 260.95
-     - 8.66
+     - 7.50
      - 7.50
    * - block, shift, SS
      - 731.98
@@ -276,9 +276,9 @@ ideal edge, which must fail.
      - 26.85
      - 28.80
    * - block, shift, FF
-     - 869.87
      - 871.10
-     - 9.20
+     - 871.10
+     - 9.13
      - 7.50
 
 All but one figure agree within 2 ps. The tile's shift-mode hold at SS does

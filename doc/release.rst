@@ -1,12 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``l1_cluster`` is the commit tagged ``v1.0``. It was built
-from a clean checkout of that commit by ``make signoff`` in run ``s24``,
+Release 1.0 of ``l1_cluster`` is commit ``4a9c3f8``, tagged ``v1.0``. It was
+built from a clean checkout of that commit by ``make signoff`` in run ``s24``,
 which ended SIGNOFF PASS at both levels with every check of the project
 passing, and the sign-off command's release run (``--release``) passed at
 both levels on the same layouts in run ``s25``. Later commits add only the
-records of these runs.
+records of these runs and correct two figures of the integration notes that
+came from a trial build (``runs/clean_signoff.rst``).
 
 Contents
 --------

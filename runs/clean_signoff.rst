@@ -107,11 +107,53 @@ not, and OpenSTA read the block's FF hold 1.2 ps away from sign-off. The
 view run now keeps its parasitics in the work folder, and the release is
 built again from that commit.
 
+``s24`` and ``s25``: release 1.0
+--------------------------------
+
+Commit ``4a9c3f8``, tagged ``v1.0``: ``e75f8cf`` with the view run's
+parasitics moved to the work folder and these records. ``make signoff``
+from a clean clone took 53.0 min. Both levels ended SIGNOFF PASS and every
+own check passed. All three hand-off SPEF files of each level came from
+OpenROAD's extractor, and every sign-off figure, every own check and the
+hand-off comparison came out exactly as in ``s22``, apart from the
+simulator's run times.
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat-timing   PASS  PASS: no negative slack in any mode or corner
+   clock-levels  PASS  PASS: latency and skew within target at SS and FF
+   scan-shift    PASS  PASS: every chain of both levels shifts the pattern at its listed length
+   rsp-bound     PASS  PASS: no remote response buffer held more than 3 entries or used one above entry 3
+   check_abstract: PASS, 9898 rectangles read, 2237 reserved M7 tracks checked, VDD and VSS pinned on M8 and M9
+   PASS: 0 of 16 slacks differ from sign-off by more than 2.0 ps or could not be read; 1 more differ as the integration notes explain
+   signoff: no level and no check failed
+
+The block's recorded figures that ``c17`` moved (hold slack 9.04 to
+7.50 ps, cell area, power, wire length) were renewed in ``runs/signoff.csv``
+by a ``--record`` run of the checks that give them (slack, size, placement,
+routing, power) on the layouts of ``s24``. The tile's figures did not move.
+
+``s25`` ran the sign-off command with ``--release`` on both levels of those
+layouts, the tile first:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is N/A in a clone, where the locked files are not at hand; the
+project folder's own runs compare them. The hand-off comparison table in the
+integration notes of ``4a9c3f8`` still held two rows of the trial build for
+the block at FF (the router's parasitics); the later record commit replaces
+them with those of ``s24``.
+
 Rule-check reports of the hand-off
 ----------------------------------
 
 ``make views`` puts each level's manufacturability rule check beside its
-views (``NAME.rules.txt``). From ``s22``:
+views (``NAME.rules.txt``). From ``s22`` and ``s24``, which agree:
 
 .. list-table::
    :header-rows: 1

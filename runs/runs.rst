@@ -561,3 +561,23 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,643
      - ``clean_signoff.rst``
+   * - ``s24``
+     - ``make signoff`` from a clean checkout of commit ``4a9c3f8`` (tag ``v1.0``), 53.0 min
+     - sign-off, PASS at both levels (28 and 29 checks), own checks pass; every figure as in ``s22``
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,643
+     - ``clean_signoff.rst``
+   * - ``s25``
+     - ``--release`` runs of both levels on the layouts of ``s24``
+     - release, PASS at both levels (28 and 29 checks)
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,643
+     - ``clean_signoff.rst``

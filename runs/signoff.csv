@@ -6,19 +6,19 @@ l1_cluster,bench_remote_load_latency,8
 l1_cluster,bench_remote_requests_per_cycle,8
 l1_cluster,bench_remote_uniform_requests_per_cycle,5.01
 l1_cluster,bench_subword_stores_per_cycle,0.5
-l1_cluster,cell_area_um2,3633.41
+l1_cluster,cell_area_um2,3643.4
 l1_cluster,core_area_um2,167949
 l1_cluster,die_area_um2,169822
 l1_cluster,excepted_endpoints,76
 l1_cluster,exceptions,16
-l1_cluster,hold_slack_ns,0.00904
+l1_cluster,hold_slack_ns,0.007497
 l1_cluster,max_delays_ns,3
 l1_cluster,period_ns,1.176
-l1_cluster,power_mw,304.086
-l1_cluster,setup_slack_ns,0.007226
+l1_cluster,power_mw,304.159
+l1_cluster,setup_slack_ns,0.007219
 l1_cluster,synth_cells,10044
 l1_cluster,timed_endpoints,24708
-l1_cluster,wire_length_um,739309
+l1_cluster,wire_length_um,737923
 l1_tile,bench_host_load_latency,6
 l1_tile,bench_local_load_latency,4
 l1_tile,bench_local_requests_per_cycle,64

@@ -12,7 +12,7 @@ block, and is closed under the product's manufacturability rules.
 
 ![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
-**Status: release 1.0.** Release 1.0 is the commit tagged `v1.0`. A
+**Status: release 1.0.** Release 1.0 is commit `4a9c3f8`, tagged `v1.0`. A
 `make signoff` from a clean checkout of that commit, run `s24`, rebuilt both
 levels from the RTL and ended SIGNOFF PASS for the tile (28 checks) and for
 the block (29 checks, its `levels` check on the tile's run of the same GDS),
