@@ -232,6 +232,10 @@ hold slack of each level and mode at SS and FF with the sign-off run.
 ``make check-handoff-bad`` does the same with the budgets left at the clock's
 ideal edge, which must fail.
 
+The figures below come from the release 1.0 layouts of run ``s24``, re-timed
+with the hand-off SDC as the current scripts write it. The sign-off columns
+are that run's own figures.
+
 .. list-table:: Worst slack from the hand-off views in OpenSTA against sign-off (ps)
    :header-rows: 1
 
@@ -253,12 +257,12 @@ ideal edge, which must fail.
    * - tile, shift, SS
      - 7019.27
      - 7020.50
-     - 33.72
+     - 26.87
      - 26.87
    * - tile, shift, FF
      - 7417.05
      - 7417.40
-     - 10.72
+     - 8.71
      - 9.04
    * - block, func, SS
      - 7.22
@@ -278,19 +282,15 @@ ideal edge, which must fail.
    * - block, shift, FF
      - 871.10
      - 871.10
-     - 9.13
+     - 7.50
      - 7.50
 
-All but one figure agree within 2 ps. The tile's shift-mode hold at SS does
-not: sign-off's worst path there ends at a register behind a bank's clock
-gate, and in shift mode ``scan_en`` holds the gate's test enable at 1, with
-which OpenSTA passes no clock through the kit's view of the gate. Those
-registers are left untimed in that session. The same path reads 26.87 ps in
-both tools in functional mode. The shift-mode budgets are resolved against
-the functional mode's clock arrival for the same reason, since sign-off
-finds the same mean arrival in both modes. A team that times shift mode with
-the kit's Liberty should expect this, and time the registers behind clock
-gates with a view of the gate whose clock arc carries no condition.
+All 16 figures agree within 2 ps, and in shift mode each worst path ends at
+the same register or clock gate in both tools. In the shift files each clock
+gate's test enable (``SE``) is set don't-care with ``set_logic_dc``, while
+``scan_en`` stays at 1 everywhere else, because with the kit's Liberty OpenSTA
+passes no rising clock edge through a gate whose test enable is a constant 1
+and would leave the registers behind it untimed.
 
 Views that rest on the SRAM macro's typical-only Liberty, or on its abstract,
 are estimates, as the timing page explains: setup and hold at SS and FF on

@@ -47,14 +47,10 @@ def main():
     parser.add_argument("--results", required=True, help="the folder of the OpenSTA results, LEVEL.MODE.ROLE.txt")
     parser.add_argument("--cases", nargs="+", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--explained", nargs="*", default=[],
-                        help="CASE:CHECK items whose difference the integration notes explain")
     args = parser.parse_args()
-    explained = set(args.explained)
 
     lines = [f"{'case':28} {'check':6} {'hand-off ps':>12} {'sign-off ps':>12} {'difference':>11}"]
     faults = 0
-    waived = 0
     for case in args.cases:
         level, mode, role = case.split(".")
         try:
@@ -67,10 +63,7 @@ def main():
         for check in ("setup", "hold"):
             difference = ours[check] - theirs[check]
             if abs(difference) <= TOLERANCE_PS:
-                verdict = "  (listed as explained, but within the tolerance)" if f"{case}:{check}" in explained else ""
-            elif f"{case}:{check}" in explained:
-                verdict = "  EXPLAINED"
-                waived += 1
+                verdict = ""
             else:
                 verdict = "  FAIL"
                 faults += 1
@@ -78,7 +71,7 @@ def main():
 
     verdict = "PASS" if not faults else "FAIL"
     lines.insert(0, f"{verdict}: {faults} of {2 * len(args.cases)} slacks differ from sign-off by more than "
-                    f"{TOLERANCE_PS} ps or could not be read; {waived} more differ as the integration notes explain\n")
+                    f"{TOLERANCE_PS} ps or could not be read\n")
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)

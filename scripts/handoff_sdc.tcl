@@ -1,11 +1,30 @@
 # Hand-off constraints of one mode at one corner in plain SDC, from the hand-off views: sta -exit
-# scripts/handoff_sdc.tcl, with LIBS, NETLIST, DESIGN, SPEF, MODE, CORNER, SDC, WORK and OUT in the environment,
-# and for a mode other than func its file as BASE
+# scripts/handoff_sdc.tcl, with LIBS, NETLIST, DESIGN, SPEF, MODE, CORNER, SDC, WORK and OUT in the environment
 
 foreach lib $::env(LIBS) { read_liberty $lib }
-read_verilog $::env(NETLIST)
-link_design $::env(DESIGN)
-read_spef $::env(SPEF)
+
+proc read_design {} {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN)
+    read_spef $::env(SPEF)
+}
+read_design
+
+# Clock gates held in test
+# Where the mode's case analysis holds the kit's clock gate's test enable (SE) at 1, OpenSTA drops the gate's
+# plain CLK to GCLK arc for a conditional one that has a falling edge only, and the registers behind the gate
+# lose their clock. We set those test enables don't-care, so that the gate passes the clock as it does in shift.
+# They are found in a first reading of the constraints without the tree, which resolves no budget, and the
+# design is then read afresh, so that the mean arrival counts the gated registers.
+set ::clock_tree_built 0
+read_sdc $::env(SDC)
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*"]
+set held [lmap pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+    get_full_name $pin
+}]
+read_design
+if {[llength $held]} { set_logic_dc [get_pins $held] }
 
 # The flow's constraints, with the port budgets placed on the finished clock tree
 set ::clock_tree_built 1
@@ -46,35 +65,6 @@ proc output_delay {port side} {
     expr {[lindex $edges 5] + $uncertainty - $required}
 }
 
-# In shift mode scan_en holds every clock gate's test enable at 1, and OpenSTA then passes no clock through the
-# kit's gate, so the gated registers drop out of the mean arrival. Sign-off times them and finds the same mean in
-# both modes. A mode other than func therefore moves each budget by what the func file added to it: per port
-# and side, or for a port without a func budget, what func added to the inputs of the same clock.
-proc base_offsets {base raw} {
-    set pattern {^(set_(?:input|output)_delay) ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$}
-    set budgets {}
-    set handle [open $raw]
-    while {[gets $handle line] >= 0} {
-        if {[regexp $pattern $line -> command delay clock side port]} { dict set budgets $command,$side,$port $delay }
-    }
-    close $handle
-    set offsets {}
-    set handle [open $base]
-    while {[gets $handle line] >= 0} {
-        if {[regexp $pattern $line -> command delay clock side port] && [dict exists $budgets $command,$side,$port]} {
-            set offset [expr {$delay - [dict get $budgets $command,$side,$port]}]
-            dict set offsets $command,$side,$port $offset
-            if {$command eq "set_input_delay"} { dict set offsets $command,$side,clock:$clock $offset }
-        }
-    }
-    close $handle
-    return $offsets
-}
-
-if {$::env(MODE) ne "func"} {
-    set offsets [base_offsets $::env(BASE) $::env(WORK)/[file tail $::env(BASE)]]
-}
-
 # Each port budget counts from the register clock pin nearest the mean arrival. That pin's clock arrival at this
 # corner is taken into the delays, so the file needs no procedure and no internal pin, and holds for this corner
 # alone. An input is launched at the pin's late arrival for setup and its early one for hold. An output that no
@@ -85,24 +75,18 @@ set target [open $::env(OUT) w]
 puts $target "# $::env(DESIGN), $::env(MODE) mode, $::env(CORNER) corner (ps, fF)"
 puts $target "# Written by make views from the hand-off netlist and parasitics and constraints/$::env(DESIGN).$::env(MODE).sdc,"
 puts $target "# with every port budget counted from the mean register clock arrival at this corner"
+if {[llength $held]} {
+    puts $target "# The clock gates' test enables, which this mode holds at 1, are don't-care, so that the gates pass the clock."
+}
 set resolved 0
 set unreached 0
 while {[gets $source line] >= 0} {
     if {[string match "#*" $line]} continue
     if {[regexp $pattern $line -> command direction delay before side middle pin after]} {
-        regexp {\[get_ports \{([^\}]+)\}\]} $after -> port
-        regexp {\[get_clocks \{(\S+)\}\]} $before -> clock
-        if {[info exists offsets]} {
-            if {[dict exists $offsets $command,$side,$port]} {
-                set value [expr {$delay + [dict get $offsets $command,$side,$port]}]
-            } elseif {$direction eq "input" && [dict exists $offsets $command,$side,clock:$clock]} {
-                set value [expr {$delay + [dict get $offsets $command,$side,clock:$clock]}]
-            } else {
-                error "handoff_sdc: the func file has no budget like that of $port ($side)"
-            }
-        } elseif {$direction eq "input"} {
+        if {$direction eq "input"} {
             set value [expr {$delay + [reference_arrival $pin $side]}]
         } else {
+            regexp {\[get_ports \{([^\}]+)\}\]} $after -> port
             set value [output_delay $port $side]
             if {$value eq ""} {
                 set value $delay

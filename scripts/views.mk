@@ -89,15 +89,12 @@ handoff_libs = $(call corner_libs,$(view_corner_$(2))) $(SRAM_LIB) $(if $(filter
 handoff_netlist = $(VIEWS)/$(1)/$(1).v
 handoff_spef = $(VIEWS)/$(1)/$(1)_$(2).spef
 
-handoff_base = $(if $(filter-out func,$(2)),$(VIEWS)/$(1)/$(1).func.$(3).sdc)
-
 define handoff_sdc_rule
 $(VIEWS)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_netlist,$(1)) $(call handoff_spef,$(1),$(3)) constraints/$(1).$(2).sdc \
-		scripts/handoff_sdc.tcl $(if $(filter l1_cluster,$(1)),$(TILE)/l1_tile_$(3).lib) $(call handoff_base,$(1),$(2),$(3))
+		scripts/handoff_sdc.tcl $(if $(filter l1_cluster,$(1)),$(TILE)/l1_tile_$(3).lib)
 	@mkdir -p $(VIEW_WORK)
 	LIBS="$(call handoff_libs,$(1),$(3))" NETLIST=$(call handoff_netlist,$(1)) DESIGN=$(1) SPEF=$(call handoff_spef,$(1),$(3)) \
-	  MODE=$(2) CORNER=$(view_corner_$(3)) SDC=constraints/$(1).$(2).sdc BASE=$(call handoff_base,$(1),$(2),$(3)) \
-	  WORK=$(VIEW_WORK) OUT=$$@ \
+	  MODE=$(2) CORNER=$(view_corner_$(3)) SDC=constraints/$(1).$(2).sdc WORK=$(VIEW_WORK) OUT=$$@ \
 	  sta -no_splash -exit scripts/handoff_sdc.tcl > $(VIEW_WORK)/$(1).$(2).$(3).sdc.log 2>&1 \
 	  || { grep -v '^Warning' $(VIEW_WORK)/$(1).$(2).$(3).sdc.log | tail -20; exit 1; }
 endef
@@ -129,13 +126,9 @@ $(HANDOFF_CHECK)/$(1).txt: views
 endef
 $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_timing_rule,$(case))))
 
-# In shift mode OpenSTA passes no clock through the kit's clock gate, whose test enable is then held at 1, so the
-# registers behind the gates go untimed. The tile's worst hold path of that mode at SS ends at one of them.
-HANDOFF_EXPLAINED := l1_tile.shift.slow:hold
-
 check-handoff: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/$(case).txt)
 	python3 scripts/check_handoff.py --signoff $(BUILD)/signoff --results $(HANDOFF_CHECK) --cases $(HANDOFF_CASES) \
-	  --explained $(HANDOFF_EXPLAINED) --report $(HANDOFF_CHECK)/summary.txt
+	  --report $(HANDOFF_CHECK)/summary.txt
 
 # The same check on the tile's functional constraints at SS as written with their reference pins, which then
 # drop out, so that every budget counts from the clock's ideal edge: it must fail

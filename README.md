@@ -55,7 +55,7 @@ sign-off figures.
 | Power at TT, functional workload | none | block 304.2 mW, tile 37.3 mW (*estimate*: SRAM share) | sign-off (`power`) |
 | Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make check-rules` |
 | Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked | `make check-abstract` |
-| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 15 of 16 worst slacks (both levels, both modes, SS and FF); the tile's shift hold at SS explained in the integration notes | `make check-handoff` |
+| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 16 of 16 worst slacks (both levels, both modes, SS and FF), on the layouts of run `s24` re-timed with the current hand-off SDC | `make check-handoff` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
 | Size | about 215,000 cells, 128 SRAMs | 249,104 placed cells (tile 27,540, top's own 28,784) and 128 SRAMs; synthesis 18,786 per tile | `make checks` (`vt-mix`), sign-off (`size`) |
 | Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 95.6%; block 29 of 30, 99.5% / 97.5% | sign-off |
