@@ -1,11 +1,11 @@
 #!/bin/sh
-# Prove a netlist equal to its RTL: tools/equiv.sh TOP DESIGN_JSON NETLIST STAGES [scan]
+# Prove a netlist equal to its RTL: tools/equiv.sh TOP DESIGN_JSON NETLIST STAGES [scan], in EQUIV_WORK if set
 set -eu
 top=$1 design=$2 netlist=$3 stages=$4 scan=${5:-}
 : "${GATESYN:=gatesyn}" "${EQCHECK:=eqcheck}" "${THREADS:=4}" "${LIBS:?}"
 
 # eqcheck refuses paths through links and inputs in its own folder.
-work=$(realpath -m build/$top/equiv)
+work=$(realpath -m "${EQUIV_WORK:-build/$top/equiv}")
 rm -rf "$work"
 mkdir -p "$work/in"
 

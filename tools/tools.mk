@@ -66,3 +66,22 @@ equiv-top: $(TOP_BUILD)/synth.v
 # Four-state simulation: $(SIM) FILES $(call sim_top,TOP,CELL_MODELS) PLUSARGS
 SIM = $(POPPY) sim
 sim_top = --top $(1) --seed 1 -nospecify $(addprefix -v ,$(2))
+
+# Synthesis of the patched top, for the change on the routed block (scripts/eco.mk)
+ECO_TOP_BUILD ?= build/eco/l1_cluster
+ECO_DESIGN ?= build/eco/design.json
+
+$(ECO_TOP_BUILD)/synth.v: tools/synth.tcl constraints/l1_cluster.func.sdc $(ECO_DESIGN) $(TILE_SLOW_LIB)
+	@mkdir -p $(ECO_TOP_BUILD)
+	$(GATESYN) tools/synth.tcl top l1_cluster out $(ECO_TOP_BUILD) sdc constraints/l1_cluster.func.sdc \
+	  libs "$(SLOW_LIBS) $(SRAM_LIB) $(TILE_SLOW_LIB)" vts "$(SYNTH_VTS)" \
+	  files "$$(python3 scripts/design_files.py $(ECO_DESIGN))" box l1_tile threads $(TOOL_THREADS) \
+	  2> $(ECO_TOP_BUILD)/synth.log
+	@grep -h "FLOW-040\|PROOF-001" $(ECO_TOP_BUILD)/synth.log
+
+# The changed block of release 1.1 against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_TOP_BUILD)/lock.odb
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=$(ECO_TOP_BUILD)/equiv sh tools/equiv.sh l1_cluster $(ECO_DESIGN) $(ECO_TOP_BUILD)/lock.v \
+	  $(ECO_TOP_BUILD)/stages scan
