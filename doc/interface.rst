@@ -242,11 +242,19 @@ Bits that are not listed read 0 and ignore writes.
      - RW
      - 0
      - 1 enables the sequential region
+   * - 0x008
+     - ``LOCK`` (from release 1.1)
+     - 0 (``LOCKED``)
+     - W1S
+     - 0
+     - 1 refuses writes to ``REGION_SIZE`` and ``MAPPING``
 
 An access ends with ``apb_pslverr`` = 1 and has no effect in these cases:
-the address is neither 0x000 nor 0x004; a write to ``REGION_SIZE`` has
-``apb_pwdata[3:0]`` above 8; the ``clk`` domain is in reset. A read that
-ends with an error returns ``apb_prdata`` = 0. Every other access is applied
+the address is none of the registers' (0x000 and 0x004, and from release
+1.1 also 0x008); a write to ``REGION_SIZE`` has ``apb_pwdata[3:0]`` above
+8; the ``clk`` domain is in reset; from release 1.1, a write to
+``REGION_SIZE`` or ``MAPPING`` while ``LOCKED`` is 1. A read that ends
+with an error returns ``apb_prdata`` = 0. Every other access is applied
 whole and ends with ``apb_pslverr`` = 0.
 
 The port follows APB with wait states. An access crosses into the ``clk``
@@ -302,6 +310,47 @@ round-robin order. The outcome of every contention follows from that:
    * - A mapping change under traffic
      - Each request uses the old or the new mapping entirely, as set out
        under Address map. Requests already accepted complete as mapped.
+
+Register lock (release 1.1)
+---------------------------
+
+Boot code sets the mapping and then writes 1 to ``LOCK``, so that later
+software cannot change the mapping by mistake. A write to ``LOCK`` with
+``apb_pwdata[0]`` = 1 sets ``LOCKED``. A write with ``apb_pwdata[0]`` = 0
+has no effect. Both end with ``apb_pslverr`` = 0, and the other bits of
+``apb_pwdata`` are ignored. No write clears ``LOCKED``.
+
+While ``LOCKED`` is 1, a write to ``REGION_SIZE`` or ``MAPPING`` ends with
+``apb_pslverr`` = 1 and changes neither register, so the remappers keep the
+mapping that traffic already sees. Reads of every register work as before,
+and a read of ``LOCK`` returns ``LOCKED`` in bit 0 and 0 in the other bits.
+
+``LOCKED`` lives in the ``clk`` domain beside the mapping. A write is
+checked against ``LOCKED`` at the ``clk`` edge at which the ``clk`` domain
+applies it, and accesses are applied one at a time in the order in which
+they end. A write to ``REGION_SIZE`` or ``MAPPING`` that starts after the
+``apb_pready`` cycle of a write that set ``LOCKED`` is therefore refused.
+
+``LOCKED`` follows the reset rules of ``REGION_SIZE`` and ``MAPPING``:
+
+* A reset of the ``clk`` domain clears ``LOCKED`` from edge S+3 on, together
+  with the mapping. After the domain leaves reset, writes to ``REGION_SIZE``
+  and ``MAPPING`` are applied again until ``LOCK`` is written once more.
+* A reset of ``pclk`` alone leaves ``LOCKED`` as it is, as it leaves the
+  mapping.
+* A write to ``LOCK`` that is in flight across a ``clk`` reset has one of
+  the two outcomes given under Reset. It ends with ``apb_pslverr`` = 1 and
+  ``LOCKED`` stays 0 after the reset, or it ends with ``apb_pslverr`` = 0
+  and was applied whole, before the reset began (the reset then clears
+  ``LOCKED``) or after the domain left reset (``LOCKED`` is then 1).
+* A write to ``REGION_SIZE`` or ``MAPPING`` that is in flight across a
+  ``clk`` reset while ``LOCKED`` is 1 is refused if the ``clk`` domain
+  reaches it before the reset, and ends with ``apb_pslverr`` = 1 with no
+  effect. If the access is still waiting when the domain has left reset, it
+  ends as set out under Reset, and when it is applied there, it finds
+  ``LOCKED`` = 0 and is applied whole with ``apb_pslverr`` = 0.
+* A write to ``LOCK`` that is cut by ``presetn`` is applied whole or not at
+  all, as every access is.
 
 Reset
 -----
