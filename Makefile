@@ -275,3 +275,4 @@ include scripts/checks.mk
 power-sources: $(TOP)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/l1_cluster.power.toml
 include scripts/views.mk
+include scripts/eco.mk

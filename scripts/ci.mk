@@ -1,5 +1,5 @@
-# Checks of every landing: function and coverage of both levels (coverage from the RTL freeze on), the tile
-# through placement, logic and early sign-off
+# Checks of every landing: function and coverage of both levels (coverage from the RTL freeze on) and function
+# of the change of release 1.1, the tile through placement, logic and early sign-off
 
 SIGNOFF ?= signoff
 CI_OUT ?= build/ci
@@ -9,9 +9,11 @@ CI_JOBS ?= 8
 
 ci: ci-function ci-mutants ci-layout ci-logic ci-checks
 
-ci-function:
+# Release 1.1 is the block of release 1.0 with the patches of eco/ applied to a copy of its RTL and testbench.
+ci-function: eco-src
 	$(SIGNOFF) run signoff/l1_cluster.toml -j $(CI_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/l1_cluster.function
 	$(SIGNOFF) run signoff/l1_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/l1_tile.function
+	$(SIGNOFF) run signoff/l1_cluster_eco.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/l1_cluster_eco.function
 
 # The tile is tested where it stands, by the top's bench, so the top's draw covers the tile's modules too.
 ci-mutants:
