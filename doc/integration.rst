@@ -296,3 +296,24 @@ Views that rest on the SRAM macro's typical-only Liberty, or on its abstract,
 are estimates, as the timing page explains: setup and hold at SS and FF on
 paths through a bank, both levels' timing views, the SRAM's share of power
 and drop, and every layout check inside the SRAM.
+
+Release 1.1
+-----------
+
+The block of release 1.1 has the same ports, pins, pin order, outline,
+abstract and supply pins as that of release 1.0, and uses the same tile.
+Its views are written by ``make eco-views`` into
+``build/eco/views/l1_cluster/`` under the same file names as above, and
+``make signoff`` builds them along with those of release 1.0. A chip team
+that has integrated release 1.0 replaces the block's GDS, netlist, Liberty,
+SPEF and SDC files; the LEF abstract is unchanged in every pin and
+obstruction.
+
+The change adds two scan flip-flops to the top's chains. Chain 64 has 514
+stages and chain 69 has 25 in release 1.1; every other chain keeps the
+length in the table above. The chain listing of the changed block is
+``build/eco/l1_cluster/scan_chains.txt``.
+
+Software must treat ``LOCK`` as described in the interface page: a write to
+``REGION_SIZE`` or ``MAPPING`` after ``LOCK`` is set ends with
+``apb_pslverr`` = 1, and only a reset of the ``clk`` domain clears it.

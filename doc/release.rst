@@ -1,7 +1,103 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of ``l1_cluster`` is commit ``4a9c3f8``, tagged ``v1.0``. It was
+Release 1.1
+-----------
+
+Release 1.1 adds the ``LOCK`` register to the APB block (interface page,
+Register lock): once boot code has written the mapping, a write of 1 to
+``LOCK`` makes the block refuse every later write to ``REGION_SIZE`` and
+``MAPPING`` until the next reset of the ``clk`` domain. Ports, pins, outline
+and the tile are those of release 1.0.
+
+The change was made as a late functional change on the routed block of
+release 1.0, and release 1.0 stays buildable from the same checkout:
+
+* ``make tile top`` builds the databases of release 1.0 exactly as before,
+  from the unchanged RTL and flow scripts, and ``signoff/l1_tile.toml`` and
+  ``signoff/l1_cluster.toml`` judge them as before.
+* The RTL and testbench changes are the patches in ``eco/``. ``make
+  eco-src`` applies them to a copy under ``build/eco/src``.
+* ``make eco-top`` synthesises the patched top, copies the changed cones of
+  the APB block into the routed block of release 1.0
+  (``flow/l1_cluster/lock.tcl``), places only the new cells, routes the
+  changed nets and writes the GDS. ``make eco-views`` writes the block's
+  views under ``build/eco/views/l1_cluster``. The tile's GDS and views are
+  used as they are.
+* ``signoff/l1_cluster_eco.toml`` judges the changed block with the locked
+  limits of the block, a ``[frozen]`` table whose start is the routed block
+  of release 1.0, and goals on the size of the change.
+
+The change added 115 cells (100 gates and 2 registers of the patched cones
+and 13 inverters) and removed 70, moved and resized none, and routed 292
+nets again. ``runs/lock_eco.rst`` records it with the slack before and after
+each mode and corner.
+
+Results of the changed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.0 holds for the changed block, measured on its
+routed database in run ``e1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Worst setup slack, SS (sign-off)
+     - +7.2 ps
+     - +7.2 ps
+   * - Worst hold slack, SS and FF (sign-off)
+     - +7.5 ps
+     - +7.5 ps
+   * - Flat setup and hold with the tile
+     - +8.0 ps and +6.1 ps
+     - +8.0 ps and +6.1 ps
+   * - Latest clock arrival and skew, SS (limits 590 and 100 ps)
+     - 583.1 ps and 64.3 ps
+     - 583.2 ps and 64.4 ps
+   * - Static drop at sign-off (limit 2.5%)
+     - 0.81%
+     - 0.81%
+   * - Design rule violations, violations of the three rules
+     - 0 and 0
+     - 0 and 0
+   * - Reserved M7 tracks open in the abstract
+     - 2,237
+     - 2,237 (the abstract is unchanged)
+   * - Hand-off SDC against sign-off
+     - 16 of 16 within 2 ps
+     - 8 of 8 within 2 ps
+   * - Mutants caught, line and branch coverage
+     - 29 of 30 (28 by the checks, see below), 99.5%, 97.5%
+     - 29 of 30, 99.5%, 97.6%
+
+Still open in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 below still holds. In addition:
+
+* Three mutants survive in the draw of release 1.1 (``runs/mutants.rst``).
+  One of them, in a tile's remote-out arbiter, was counted as caught in
+  release 1.0 only because the testbench of 1.0 reused an open ID after a
+  ``clk`` reset. The testbench patch of 1.1 fixes that fault; the testbench
+  of release 1.0 keeps it, as the rule for a change asks.
+* The sweep of ``LOCK`` against ``clk`` resets saw every access that
+  overlapped a reset end with ``apb_pslverr`` = 1. The checks of the other
+  allowed outcome, an access applied after the domain left reset, are in
+  the testbench but were not reached.
+* The comparison of the two syntheses is limited to the APB block, since
+  synthesis maps unchanged logic afresh. Sign-off's ``equiv`` proves the
+  rest of the changed block equal to the new synthesis.
+* The grid drop of the changed block, 1.85%, is taken on its routed
+  database with fill; the same analysis on the routed block of release 1.0
+  also gives 1.85%.
+
+Release 1.0
+-----------
+
+Release 1.0 of ``l1_cluster`` is commit ``4a9c3f8``. It was
 built from a clean checkout of that commit by ``make signoff`` in run ``s24``,
 which ended SIGNOFF PASS at both levels with every check of the project
 passing, and the sign-off command's release run (``--release``) passed at
@@ -10,7 +106,7 @@ records of these runs and correct two figures of the integration notes that
 came from a trial build (``runs/clean_signoff.rst``).
 
 Contents
---------
+~~~~~~~~
 
 The release is the repository at that commit. It builds these views of
 both levels from its own sources and the installed tools:
@@ -31,7 +127,7 @@ both levels from its own sources and the installed tools:
 The integration notes describe each file and the figures a chip team needs.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +161,7 @@ Results
      - 29 of 30, 99.5%, 97.5%
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 Thin margins
   Setup closes with 4.7 ps at the tile and 7.2 ps at the block, out of a

@@ -110,7 +110,7 @@ built again from that commit.
 ``s24`` and ``s25``: release 1.0
 --------------------------------
 
-Commit ``4a9c3f8``, tagged ``v1.0``: ``e75f8cf`` with the view run's
+Commit ``4a9c3f8``: ``e75f8cf`` with the view run's
 parasitics moved to the work folder and these records. ``make signoff``
 from a clean clone took 53.0 min. Both levels ended SIGNOFF PASS and every
 own check passed. All three hand-off SPEF files of each level came from

@@ -35,3 +35,34 @@ These survive:
        learns that the domain is up again, which the specification does not
        bound. 1,469 APB accesses of the sweep matched the unmutated design.
        Not proven equivalent.
+
+Mutants of release 1.1
+======================
+
+Sign-off draws its mutants from the patched design of release 1.1 and runs
+them against the patched testbench. Run ``e1`` catches 29 of 30 (18 of 20 in
+control logic). Mutants 24 and 95 survive as in release 1.0, for the reasons
+given above (95 now stands at line 196 of the patched APB block). A third
+survives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no run sees it
+   * - block 94
+     - tile 0's remote-out arbiter moves its round-robin pointer in a cycle
+       without requests as well, which returns it to the lowest requester
+       after every idle cycle
+     - The order in which a tile's cores send their remote requests is free
+       in the specification, and the mutant only changes that order after
+       an idle cycle; no request waits longer than the next grant. In
+       release 1.0, ``reset_clk`` caught it only through a fault of the
+       testbench's own ID bookkeeping: after a ``clk`` reset it handed out
+       an ID that was still open ("bench reused open ID 15" in the run of
+       mutant 94 in ``s24``). The patched testbench fixes that fault, so
+       the catch of release 1.0 is withdrawn: the block's draw of ``s24``
+       caught 28 of 30 by its checks, not 29. No test of the ports can
+       catch the mutant without a rule on that order, so it stays a
+       survivor.

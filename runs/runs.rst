@@ -562,7 +562,7 @@ Records with the reports, diagnosis and fix are beside this file.
      - 3,643
      - ``clean_signoff.rst``
    * - ``s24``
-     - ``make signoff`` from a clean checkout of commit ``4a9c3f8`` (tag ``v1.0``), 53.0 min
+     - ``make signoff`` from a clean checkout of commit ``4a9c3f8``, 53.0 min
      - sign-off, PASS at both levels (28 and 29 checks), own checks pass; every figure as in ``s22``
      - 7.2
      - 0
@@ -581,3 +581,13 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,643
      - ``clean_signoff.rst``
+   * - ``e1``
+     - release 1.1: the LOCK register patched into the routed block of ``s24``'s build (115 cells added, 70 removed, none moved, 292 nets routed again)
+     - sign-off of the changed block, PASS (31 checks); own checks pass
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``lock_eco.rst``

@@ -19,6 +19,26 @@ l1_cluster,setup_slack_ns,0.007219
 l1_cluster,synth_cells,10044
 l1_cluster,timed_endpoints,24708
 l1_cluster,wire_length_um,737923
+l1_cluster_eco,bench_host_load_latency,6
+l1_cluster_eco,bench_local_load_latency,4
+l1_cluster_eco,bench_local_requests_per_cycle,64
+l1_cluster_eco,bench_remote_load_latency,8
+l1_cluster_eco,bench_remote_requests_per_cycle,8
+l1_cluster_eco,bench_remote_uniform_requests_per_cycle,5.01
+l1_cluster_eco,bench_subword_stores_per_cycle,0.5
+l1_cluster_eco,cell_area_um2,3646.88
+l1_cluster_eco,core_area_um2,167949
+l1_cluster_eco,die_area_um2,169822
+l1_cluster_eco,excepted_endpoints,84
+l1_cluster_eco,exceptions,16
+l1_cluster_eco,hold_slack_ns,0.007458
+l1_cluster_eco,max_delays_ns,3
+l1_cluster_eco,period_ns,1.176
+l1_cluster_eco,power_mw,304.16
+l1_cluster_eco,setup_slack_ns,0.007217
+l1_cluster_eco,synth_cells,10003
+l1_cluster_eco,timed_endpoints,24716
+l1_cluster_eco,wire_length_um,738272
 l1_tile,bench_host_load_latency,6
 l1_tile,bench_local_load_latency,4
 l1_tile,bench_local_requests_per_cycle,64

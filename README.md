@@ -68,13 +68,15 @@ The design of each level is described in `doc/tile_layout.rst` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
-| `make tile top` | Both levels from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing and the change round |
+| `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, its lock, design and bench checks of release 1.1, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
+| `make tile top` | Both levels of release 1.0 from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing and the change round |
+| `make eco-src`, `make eco-top`, `make eco-views` | Release 1.1: the patches of `eco/` applied to a copy of the RTL and testbench, the change on the routed block of release 1.0 with its GDS, and the changed block's views |
+| `make eco-checks`, `eco-check-rules`, `eco-grid-drop`, `eco-check-abstract`, `eco-check-handoff`, `eco-equiv` | The project's own checks on the changed block (flat timing, clock levels and scan shift; the three rules; the grid drop; the abstract; the hand-off SDC), and its proof against the patched RTL |
 | `make top-grid-drop` | The static drop of the placed top's supply grid at the bump points, before routing (`top-grid-drop-bad` must fail) |
 | `make views` | The hand-off views of both levels: GDS, LEF, netlist, and Liberty, SPEF and plain SDC per corner, with the rule-check reports (`doc/integration.rst` lists them) |
 | `make checks` | The project's own checks beside sign-off |
 | `make check-abstract`, `make check-handoff` | The block's abstract against the reserved M7 tracks, and the hand-off SDC in plain OpenSTA against the sign-off figures (each has a `-bad` case that must fail) |
-| `make signoff` | Both levels rebuilt to GDS and views with the rule check and the grid drop run, the sign-off command on each, then `make checks`, `check-abstract` and `check-handoff` |
+| `make signoff` | Both levels of release 1.0 and the change of release 1.1 rebuilt to GDS and views with the rule check and the grid drop run, the sign-off command on the tile and on both blocks, then the project's own checks on both blocks |
 
 The project needs the installed sign-off command `signoff`, which judges
 each level, and OpenROAD and
@@ -92,6 +94,7 @@ the steps they run. Builds go to `build/`.
   budgets.
 - `doc/design_review.rst`: the review of the plan and what covers each fault.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views.
-- `doc/release.rst`: what release 1.0 contains and its known limitations.
+- `doc/release.rst`: what releases 1.1 and 1.0 contain and their known
+  limitations.
 - `runs/`: the table of runs and the records of those that decided
-  something.
+  something; `runs/lock_eco.rst` records the change of release 1.1.
