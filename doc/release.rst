@@ -31,7 +31,10 @@ release 1.0, and release 1.0 stays buildable from the same checkout:
 The change added 115 cells (100 gates and 2 registers of the patched cones
 and 13 inverters) and removed 70, moved and resized none, and routed 292
 nets again. ``runs/lock_eco.rst`` records it with the slack before and after
-each mode and corner.
+each mode and corner. The release runs of 1.1 are ``s26``, a ``make
+signoff`` from a clean checkout of the release commit, and ``s27``, the
+sign-off command's release run of the changed block
+(``runs/clean_signoff.rst``).
 
 Results of the changed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,37 +12,49 @@ block, and is closed under the product's manufacturability rules.
 
 ![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
-**Status: release 1.0.** Release 1.0 is commit `4a9c3f8`, tagged `v1.0`. A
-`make signoff` from a clean checkout of that commit, run `s24`, rebuilt both
-levels from the RTL and ended SIGNOFF PASS for the tile (28 checks) and for
-the block (29 checks, its `levels` check on the tile's run of the same GDS),
-and the project's own checks passed on those layouts: `make checks` on the
-hand-off netlists and parasitics, `make check-rules`, `make top-grid-drop`,
-`make check-abstract` and `make check-handoff`. The sign-off command's
-release run (`--release`) then passed at both levels on the same layouts
-(run `s25`). `signoff/pending` is empty. What stays open is listed in
-`doc/release.rst`: thin margins, figures that rest on the SRAM's
-typical-only view and abstract, and four mutant survivors. The RTL was
-frozen at commit `f95ad09`; two later changes went in, each with its reason
-(the test-mode reset bypass behind a wrapper, commit `98f67b4`, and the APB
-block's wait for its echo after a `clk` reset, commit `9cb48a9`).
+**Status: release 1.1.** Release 1.1 adds the `LOCK` register to the APB
+block (`doc/interface.rst`, Register lock). It was made as a late functional
+change on the routed block of release 1.0: the RTL and testbench changes are
+patches in `eco/`, and `flow/l1_cluster/lock.tcl` copies the changed cones
+into the routed database, places only the new cells and routes the changed
+nets, with the tile's GDS and views used as they are. In run `e1` the change
+added 115 cells, removed 70 and moved none, and the changed block ended
+SIGNOFF PASS (31 checks, `signoff/l1_cluster_eco.toml`) with every own check
+passing. The release runs of 1.1 are `s26`, a `make signoff` from a clean
+checkout of the release commit that builds release 1.0 and the change and
+signs off the tile, the block of 1.0 and the changed block, and `s27`, the
+sign-off command's release run of the changed block; `runs/clean_signoff.rst`
+records them. `signoff/pending` is empty. What stays open is listed in
+`doc/release.rst`.
+
+Release 1.0 is commit `4a9c3f8`. A `make signoff` from a clean checkout of
+that commit, run `s24`, rebuilt both levels from the RTL and ended SIGNOFF
+PASS for the tile (28 checks) and for the block (29 checks), and the
+project's own checks passed on those layouts; its release run (`s25`)
+passed at both levels. The RTL was frozen at commit `f95ad09`; two later
+changes went in, each with its reason (the test-mode reset bypass behind a
+wrapper, commit `98f67b4`, and the APB block's wait for its echo after a
+`clk` reset, commit `9cb48a9`). `make tile top` still builds release 1.0
+exactly, and `signoff/l1_tile.toml` and `signoff/l1_cluster.toml` judge it.
 
 ## Targets and results
 
-Figures come from run `s24` unless another source is named: the sign-off run
-of each level, and the project's own checks on the same layouts. Figures
-marked *estimate* rest on the SRAM's typical-only Liberty view or its
-abstract (timing page, Figures that are estimates). `runs/runs.rst` lists
-every layout and sign-off run, and `runs/signoff.csv` holds the recorded
-sign-off figures.
+The block's figures are those of release 1.1, the changed block, from run
+`e1`; the tile is that of release 1.0 and its figures come from run `s24`.
+Both are the sign-off run of each level and the project's own checks on the
+same layouts, unless another source is named. Figures marked *estimate*
+rest on the SRAM's typical-only Liberty view or its abstract (timing page,
+Figures that are estimates). `doc/release.rst` sets the block's figures of
+both releases side by side, `runs/runs.rst` lists every layout and sign-off
+run, and `runs/signoff.csv` holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +4.7 ps; block +7.2 ps; flat across both levels +8.0 ps (*estimate* on paths through a bank) | sign-off; `make checks` (`flat-timing`) |
-| Hold at FF and SS, 8 ps | slack >= 0 | tile +9.0 ps; block +7.5 ps; flat +6.1 ps (*estimate* on paths through a bank) | sign-off; `make checks` |
+| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +4.7 ps; block +7.2 ps; flat across both levels +8.0 ps (*estimate* on paths through a bank) | sign-off; `make eco-checks` (`flat-timing`) |
+| Hold at FF and SS, 8 ps | slack >= 0 | tile +9.0 ps; block +7.5 ps (7.46); flat +6.1 ps (*estimate* on paths through a bank) | sign-off; `make eco-checks` |
 | `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | sign-off |
-| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 583.1 ps at SS, 411.0 ps at FF | `make checks` (`clock-levels`) |
-| Skew across the hierarchy | <= 100 ps | 64.3 ps at SS, 52.8 ps at FF | `make checks` (`clock-levels`) |
+| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 583.2 ps at SS, 411.0 ps at FF | `make eco-checks` (`clock-levels`) |
+| Skew across the hierarchy | <= 100 ps | 64.4 ps at SS, 52.8 ps at FF | `make eco-checks` (`clock-levels`) |
 | Local requests per cycle, conflict-free | 64 | 64 | bench `workload` |
 | Remote requests per cycle, permutation of tiles | 8 | 8 (uniform random targets: 5.01) | bench `remote` |
 | Local load latency | <= 5 cycles | 4 | bench `latency` |
@@ -50,16 +62,18 @@ sign-off figures.
 | Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`) |
 | Outline | tile <= 18,500 um2, block <= 170,000 um2 | 18,459 um2 (135.648 x 136.080 um); 169,822 um2 (572.832 x 296.460 um) | sign-off (`goals`) |
 | Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) |
-| SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.5%) | `make checks` (`vt-mix`) |
-| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.37%; block 0.81% (VSS) and 0.63% (VDD) with every tile at its run's 37.3 mW (*estimate*: SRAM current); grid before routing 1.13% | sign-off; `make top-grid-drop` |
+| SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.4%) | `make vt-mix` on the changed block |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.37%; block 0.81% (VSS) and 0.63% (VDD) with every tile at its run's 37.3 mW (*estimate*: SRAM current); grid of the routed block with fill 1.85%, as in release 1.0 (1.13% before routing) | sign-off; `make eco-grid-drop`, `make top-grid-drop` |
 | Power at TT, functional workload | none | block 304.2 mW, tile 37.3 mW (*estimate*: SRAM share) | sign-off (`power`) |
-| Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make check-rules` |
-| Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked | `make check-abstract` |
-| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 16 of 16 worst slacks (both levels, both modes, SS and FF), on the layouts of run `s24` re-timed with the current hand-off SDC | `make check-handoff` |
-| Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make checks` (`scan-shift`) |
-| Size | about 215,000 cells, 128 SRAMs | 249,104 placed cells (tile 27,540, top's own 28,784) and 128 SRAMs; synthesis 18,786 per tile | `make checks` (`vt-mix`), sign-off (`size`) |
-| Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 95.6%; block 29 of 30, 99.5% / 97.5% | sign-off |
-| Remote response buffer | no overflow | at most 3 of 8 entries valid in every bench run | `make checks` (`rsp-bound`) |
+| Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make eco-check-rules`, `make check-rules` |
+| Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked; the abstract is that of release 1.0 | `make eco-check-abstract` |
+| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | block: 8 of 8 worst slacks (both modes, SS and FF); release 1.0: 16 of 16 (both levels), on the layouts of run `s24` re-timed with the current hand-off SDC | `make eco-check-handoff`, `make check-handoff` |
+| Scan chains | shift through every chain | 8 per tile, 70 at the block (chain 64 of 514 and chain 69 of 25 stages with the new registers), all pass | `make eco-checks` (`scan-shift`) |
+| Size | about 215,000 cells, 128 SRAMs | 249,149 placed cells (tile 27,540, top's own 28,829) and 128 SRAMs; synthesis 18,786 per tile | `make vt-mix`, sign-off (`size`) |
+| Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 95.6%; block 29 of 30, 99.5% / 97.6% (three survivors, `runs/mutants.rst`) | sign-off |
+| `LOCK` register (release 1.1) | as specified | bench run `mapping,lock` passes on the patched RTL; a lock that a write of 0 clears and a lock that refuses reads both fail it | sign-off (`bench`, `faults`) |
+| Size of the change (release 1.1) | the goals of `signoff/l1_cluster_eco.toml` | 115 cells added, 70 removed, 0 moved, 0 resized, 292 nets routed again | sign-off (`frozen`, `goals`) |
+| Remote response buffer | no overflow | at most 3 of 8 entries valid in every bench run of release 1.0, whose tile logic the change leaves as it is | `make checks` (`rsp-bound`) |
 
 The design of each level is described in `doc/tile_layout.rst` and
 `doc/top_layout.rst`.
