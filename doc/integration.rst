@@ -93,7 +93,8 @@ Resets and start-up
 synchronised inside the block. ``rst_n`` must be low for at least four
 ``clk`` cycles. After every reset of the ``clk`` domain, software writes
 ``REGION_SIZE`` and then ``MAPPING`` before any core or the host sends a
-request, and changes them again only while the block is idle. SRAM contents
+request, and changes them again only while the block is idle. With release
+1.1, boot code then writes 1 to ``LOCK`` to protect them. SRAM contents
 survive a reset. For up to 8 ``pclk`` cycles after the ``clk`` domain leaves
 reset an APB access may still end with ``apb_pslverr`` = 1 and no effect, so
 software waits that long or repeats such an access.

@@ -160,6 +160,12 @@ APB register block
   reset the ``clk`` side waits to see the request low before it serves one,
   so a request raised before or during the reset is never served.
 
+  From release 1.1 the block also holds ``LOCK`` in the ``clk`` domain. The
+  ``clk`` side refuses a write to the mapping while ``LOCKED`` is set and
+  returns the refusal in bit 0 of the held read data, which the ``pclk``
+  side samples after the acknowledge as it does read data, so the lock needs
+  no crossing of its own.
+
 Reset and configuration distribution
   ``rst_n`` passes a two-stage synchroniser and one distribution register
   at the top, then one register in each tile and one for the top's own
