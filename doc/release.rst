@@ -4,8 +4,8 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 adds the ``LOCK`` register to the APB block (interface page,
-Register lock): once boot code has written the mapping, a write of 1 to
+Release 1.1 of ``l1_cluster`` is commit ``3118a48``. It adds the ``LOCK``
+register to the APB block (interface page, Register lock): once boot code has written the mapping, a write of 1 to
 ``LOCK`` makes the block refuse every later write to ``REGION_SIZE`` and
 ``MAPPING`` until the next reset of the ``clk`` domain. Ports, pins, outline
 and the tile are those of release 1.0.
@@ -31,16 +31,20 @@ release 1.0, and release 1.0 stays buildable from the same checkout:
 The change added 115 cells (100 gates and 2 registers of the patched cones
 and 13 inverters) and removed 70, moved and resized none, and routed 292
 nets again. ``runs/lock_eco.rst`` records it with the slack before and after
-each mode and corner. The release runs of 1.1 are ``s26``, a ``make
-signoff`` from a clean checkout of the release commit, and ``s27``, the
-sign-off command's release run of the changed block
-(``runs/clean_signoff.rst``).
+each mode and corner. A ``make signoff`` from a clean checkout of the
+release commit, run ``s26``, took 105.3 min and ended SIGNOFF PASS for the
+tile, the block of release 1.0 and the changed block, with every own check
+of both blocks passing and every figure as in ``e1``; the sign-off
+command's release run of the changed block, ``s27``, passed
+(``runs/clean_signoff.rst``). Later commits add only the records of these
+runs, the notes that name the tools of the change, and two paragraphs of
+the plan and the integration notes on the lock.
 
 Results of the changed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every target of release 1.0 holds for the changed block, measured on its
-routed database in run ``e1``:
+routed database in runs ``e1`` and ``s26``, which agree:
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +100,10 @@ Everything listed for release 1.0 below still holds. In addition:
 * The grid drop of the changed block, 1.85%, is taken on its routed
   database with fill; the same analysis on the routed block of release 1.0
   also gives 1.85%.
+* Sign-off's rule deck runs on a drawn sample of windows: 40 of the tile's
+  196 and 348 of the block's 1,740 in ``s26`` and ``s27``, as in every
+  earlier run. The figure of 0 design rule violations holds for those
+  windows; the others were not run.
 
 Release 1.0
 -----------

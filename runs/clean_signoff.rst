@@ -149,6 +149,59 @@ integration notes of ``4a9c3f8`` still held two rows of the trial build for
 the block at FF (the router's parasitics); the later record commit replaces
 them with those of ``s24``.
 
+``s26`` and ``s27``: release 1.1
+--------------------------------
+
+Commit ``3118a48``, the first with release 1.1 whole: the hand-off shift
+constraints that time every register, the ``LOCK`` register as patches in
+``eco/``, the change stage on the routed block and its sign-off
+configuration, and the records of run ``e1``. ``make signoff`` from a clean
+clone took 105.3 min (6,316 s), its first 18 minutes beside the CI run of
+the same commit (``.ci/run`` in another clean clone, passed in 18.2 min) and
+its last 12 beside the release run ``s27``. It ended with no level and no
+check failing:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS l1_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+   flat-timing   PASS  PASS: no negative slack in any mode or corner
+   clock-levels  PASS  PASS: latency and skew within target at SS and FF
+   scan-shift    PASS  PASS: every chain of both levels shifts the pattern at its listed length
+   rsp-bound     PASS  PASS: no remote response buffer held more than 3 entries or used one above entry 3
+   PASS: 0 of 16 slacks differ from sign-off by more than 2.0 ps or could not be read
+   eqcheck l1_cluster: exit 0
+   PASS: 0 of 8 slacks differ from sign-off by more than 2.0 ps or could not be read
+   signoff: no level and no check failed
+
+The clean build gave the same DEF files of the tile and of the block of
+release 1.0 as the build of ``s24``, and the same netlists, so ``make tile
+top`` rebuilds release 1.0 exactly; the GDS files differ only in the bytes
+that the stream writes afresh each time. The change stage gave the same
+patch (26 sinks, 100 gates, 2 registers) and the same DEF and netlist as
+run ``e1``, and every sign-off figure and own check of the changed block
+came out as in ``e1``. The changed block's ``record`` check compared its 22
+figures with those that ``e1`` wrote to ``runs/signoff.csv``.
+
+``s27`` ran the sign-off command with ``--release`` on the changed block of
+``s26``:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+
+It took 39.4 min. The release bars passed on the same figures as ``s26``,
+the survivors of the mutant draw included, and the ``record`` check found
+all 22 figures within 2% of ``runs/signoff.csv``.
+
+The rule deck of sign-off's ``drc`` check runs on a drawn sample of
+windows in every run, these included: 40 of the tile's 196 and 348 of the
+block's 1,740. The other windows of the die were not run.
+
+``lock`` is N/A in a clone, where the locked files are not at hand; the
+project folder's runs of the change (``e1``) compared them and passed.
+
 Rule-check reports of the hand-off
 ----------------------------------
 

@@ -591,3 +591,23 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,647
      - ``lock_eco.rst``
+   * - ``s26``
+     - ``make signoff`` from a clean checkout of commit ``3118a48`` (release 1.1), 105.3 min
+     - sign-off, PASS for the tile, the block of 1.0 and the changed block (28, 29 and 31 checks), own checks of both blocks pass; every figure as in ``s24`` and ``e1``
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``clean_signoff.rst``
+   * - ``s27``
+     - ``--release`` run of the changed block of ``s26``
+     - release, PASS (31 checks), 39.4 min
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``clean_signoff.rst``

@@ -20,12 +20,13 @@ into the routed database, places only the new cells and routes the changed
 nets, with the tile's GDS and views used as they are. In run `e1` the change
 added 115 cells, removed 70 and moved none, and the changed block ended
 SIGNOFF PASS (31 checks, `signoff/l1_cluster_eco.toml`) with every own check
-passing. The release runs of 1.1 are `s26`, a `make signoff` from a clean
-checkout of the release commit that builds release 1.0 and the change and
-signs off the tile, the block of 1.0 and the changed block, and `s27`, the
-sign-off command's release run of the changed block; `runs/clean_signoff.rst`
-records them. `signoff/pending` is empty. What stays open is listed in
-`doc/release.rst`.
+passing. Release 1.1 is commit `3118a48`. A `make signoff` from a clean
+checkout of that commit, run `s26`, rebuilt release 1.0 and the change from
+the sources, ended SIGNOFF PASS for the tile (28 checks), the block of 1.0
+(29) and the changed block (31), and every own check of both blocks passed,
+with every figure as in `s24` and `e1`. The sign-off command's release run
+of the changed block (`--release`, run `s27`) passed as well. `runs/clean_signoff.rst` records both. `signoff/pending` is empty.
+What stays open is listed in `doc/release.rst`.
 
 Release 1.0 is commit `4a9c3f8`. A `make signoff` from a clean checkout of
 that commit, run `s24`, rebuilt both levels from the RTL and ended SIGNOFF
@@ -39,8 +40,9 @@ exactly, and `signoff/l1_tile.toml` and `signoff/l1_cluster.toml` judge it.
 
 ## Targets and results
 
-The block's figures are those of release 1.1, the changed block, from run
-`e1`; the tile is that of release 1.0 and its figures come from run `s24`.
+The block's figures are those of release 1.1, the changed block, from runs
+`e1` and `s26`, which agree; the tile is that of release 1.0 and its
+figures come from runs `s24` and `s26`, which agree.
 Both are the sign-off run of each level and the project's own checks on the
 same layouts, unless another source is named. Figures marked *estimate*
 rest on the SRAM's typical-only Liberty view or its abstract (timing page,
@@ -65,7 +67,7 @@ run, and `runs/signoff.csv` holds the recorded sign-off figures.
 | SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.4%) | `make vt-mix` on the changed block |
 | Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.37%; block 0.81% (VSS) and 0.63% (VDD) with every tile at its run's 37.3 mW (*estimate*: SRAM current); grid of the routed block with fill 1.85%, as in release 1.0 (1.13% before routing) | sign-off; `make eco-grid-drop`, `make top-grid-drop` |
 | Power at TT, functional workload | none | block 304.2 mW, tile 37.3 mW (*estimate*: SRAM share) | sign-off (`power`) |
-| Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make eco-check-rules`, `make check-rules` |
+| Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules on the windows that sign-off draws (40 of 196 at the tile, 348 of 1,740 at the block; *estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make eco-check-rules`, `make check-rules` |
 | Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked; the abstract is that of release 1.0 | `make eco-check-abstract` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | block: 8 of 8 worst slacks (both modes, SS and FF); release 1.0: 16 of 16 (both levels), on the layouts of run `s24` re-timed with the current hand-off SDC | `make eco-check-handoff`, `make check-handoff` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block (chain 64 of 514 and chain 69 of 25 stages with the new registers), all pass | `make eco-checks` (`scan-shift`) |
