@@ -85,3 +85,16 @@ eco-equiv: $(ECO_TOP_BUILD)/lock.odb
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
 	  EQUIV_WORK=$(ECO_TOP_BUILD)/equiv sh tools/equiv.sh l1_cluster $(ECO_DESIGN) $(ECO_TOP_BUILD)/lock.v \
 	  $(ECO_TOP_BUILD)/stages scan
+
+# The recovered levels of release 1.2 against their RTL
+RECOVER_BUILD ?= build/recover
+.PHONY: recover-equiv recover-equiv-tile recover-equiv-top
+recover-equiv: recover-equiv-tile recover-equiv-top
+
+recover-equiv-tile: $(RECOVER_BUILD)/l1_tile/recover.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=$(RECOVER_BUILD)/l1_tile/equiv sh tools/equiv.sh l1_tile $(TILE_DESIGN) $< $(TILE_BUILD)/stages scan
+
+recover-equiv-top: $(RECOVER_BUILD)/l1_cluster/recover.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=$(RECOVER_BUILD)/l1_cluster/equiv sh tools/equiv.sh l1_cluster $(ECO_DESIGN) $< $(ECO_TOP_BUILD)/stages scan
