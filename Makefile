@@ -276,3 +276,4 @@ power-sources: $(TOP)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/l1_cluster.power.toml
 include scripts/views.mk
 include scripts/eco.mk
+include scripts/recover.mk

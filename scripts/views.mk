@@ -143,9 +143,9 @@ check-handoff-bad: views
 	  --report $(HANDOFF_BAD)/summary.txt; then echo "check-handoff-bad: unresolved budgets passed"; exit 1; fi
 	@echo "check-handoff-bad: the check failed as it must"
 
-# Both levels of release 1.0 from their sources to GDS and views, and the change of release 1.1 on that
-# block, each with the rule check and the grid drop run, then sign-off of the tile, the block of 1.0 and the
-# changed block, and the project's own checks on both blocks: the flat ones on the hand-off netlists and
+# Both levels of release 1.0 from their sources to GDS and views, the change of release 1.1 on that block and
+# the power recovery of release 1.2, each with the rule check and the grid drop run, then sign-off of every
+# level of the three releases, and the project's own checks on each block: the flat ones on the hand-off netlists and
 # parasitics, the abstract, and the hand-off constraints against the sign-off figures, with the proof of the
 # changed block against the patched RTL. The build stops at its first fault; the judgements all run, and the
 # target fails if any of them does.
@@ -161,11 +161,14 @@ VIEW_JOBS ?= 4
 signoff:
 	$(MAKE) tile top check-rules top-grid-drop
 	$(MAKE) eco-top eco-check-rules eco-grid-drop
-	$(MAKE) -j $(VIEW_JOBS) views eco-views
+	$(MAKE) recover recover-check-rules recover-grid-drop
+	$(MAKE) -j $(VIEW_JOBS) views eco-views recover-views
 	@rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_tile.toml -j $(SIGNOFF_JOBS) || echo l1_tile >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_cluster.toml -j $(SIGNOFF_JOBS) || echo l1_cluster >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_cluster_eco.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_eco >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/l1_tile_recover.toml -j $(SIGNOFF_JOBS) || echo l1_tile_recover >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/l1_cluster_recover.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_recover >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) checks FLAT_TILE_SPEF=$(VIEWS)/l1_tile/l1_tile_slow.spef FLAT_TOP_SPEF=$(VIEWS)/l1_cluster/l1_cluster_slow.spef \
 	  FLAT_TILE_NETLIST=$(VIEWS)/l1_tile/l1_tile.v FLAT_TOP_NETLIST=$(VIEWS)/l1_cluster/l1_cluster.v || echo checks >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) check-abstract || echo check-abstract >> $(SIGNOFF_FAILED)
@@ -174,5 +177,9 @@ signoff:
 	$(CHECKS_MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) eco-check-abstract || echo eco-check-abstract >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) eco-check-handoff || echo eco-check-handoff >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) recover-equiv || echo recover-equiv >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) recover-checks || echo recover-checks >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) recover-check-abstract || echo recover-check-abstract >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) recover-check-handoff || echo recover-check-handoff >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: no level and no check failed"

@@ -1,0 +1,22 @@
+# l1_tile release 1.2: power recovery on the routed tile of release 1.0. Cells with slack to spare get the regular
+# threshold voltage in place, and no wire moves.
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(RULES_TCL)
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/eco.tcl
+source $flow_dir/common/recover.tcl
+
+set reports [file normalize $::env(REPORTS_DIR)]
+set report $reports/recover_timing.rpt
+
+# Paths keep this much setup slack (ps), and nets within the guards keep their cells
+set near_limit 10
+set recover_setup_margin 20
+set recover_setup_guard 20
+set recover_hold_guard 20
+set restore_setup_limit 10
+set restore_hold_limit 10
+
+recover_level "release 1.0"
