@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 takes power out of the signed-off layouts of release 1.1 without
+giving any margin away. Function, ports, pins, pin order, outlines, SRAM
+placement and the LEF of both levels are those of release 1.1, and the RTL
+and testbench are unchanged.
+
+* ``make recover-tile`` runs ``flow/l1_tile/recover.tcl`` on the routed tile
+  of release 1.0 and writes the recovered tile, its GDS and its views under
+  ``build/recover/l1_tile``. The stage gives the regular threshold voltage
+  to every cell that is free to change and keeps 20 ps of setup slack, and
+  it moves no wire.
+* ``make recover-top`` writes the block of release 1.1 with the recovered
+  tile in its eight places. The top's own cells keep their masters.
+* ``make recover-views`` writes the hand-off views of both levels under
+  ``build/recover/views``.
+* ``signoff/l1_tile_recover.toml`` and ``signoff/l1_cluster_recover.toml``
+  judge them with the locked limits of each level. Their ``[frozen]`` tables
+  start from the routed tile of release 1.0 and the changed block of release
+  1.1 and keep ports, pins, pin order, outline, placement and clock tree,
+  with no exception. Their goals hold every worst slack of the previous
+  release by mode and corner, leakage, and the power targets.
+* ``make tile top`` and ``make eco-top`` still build releases 1.0 and 1.1
+  exactly, and their configurations judge them as before.
+
+``runs/power_recovery.rst`` records the breakdown of release 1.1's power,
+the three attempts and the result. The tile changed 1,660 cells to RVT
+(917 of them from SLVT), and every worst slack of the tile stayed as it was
+in both modes and at all three corners in the stage's timing.
+
+Still open in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power target is missed (``signoff/pending``). The block's power
+  outside the SRAMs must fall by 10%, and the recovery takes only what the
+  margins allow without moving a wire. Sizing moves pins and so reroutes,
+  and a rerouted wire or a changed clock leaf moves the clock arrival from
+  which the port budgets count, which cost up to 2.7 ps of setup at the
+  tile's ports. The largest candidate is in the RTL: clock gates on the
+  1,016 registers of each tile that are clocked every cycle.
+* The top's own cells were not recovered. A trial lowered the block's worst
+  setup slack at SS by 0.38 ps on a path of unchanged cells, through the
+  slews of side inputs that swapped cells drive.
+* No ``make signoff`` from a clean checkout of a release 1.2 commit has been
+  run, and neither configuration has had a release run (``--release``).
+
 Release 1.1
 -----------
 

@@ -611,3 +611,103 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,647
      - ``clean_signoff.rst``
+   * - ``r1``
+     - release 1.2, tile: power recovery of the router's repair, 20 ps setup margin, incremental routing
+     - the repair took its changes back
+     - 1.6
+     - 0
+     - 7.2
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r2``
+     - as ``r1`` with a 5 ps margin (4,202 cells sized or swapped)
+     - routed; ``p1``, sign-off's power check alone: 37.175 mW
+     - -19.6
+     -
+     - 8.1
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r3``
+     - ``r2`` with restore rounds (46 cells back)
+     - routed; SS hold 0.33 ps below the start
+     - 5.4
+     - 0
+     - 8.0
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r4``
+     - ``r3`` at SS, TT and FF, with 53 clock leaves from BUFx12 to BUFx4f
+     - routed; the port budgets' reference register moved
+     - -1.0
+     -
+     - 7.8
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r5``
+     - ``r3`` at SS, TT and FF, restoring below each corner's start
+     - routed; the reference register moved with the rerouted wires
+     - -0.9
+     -
+     - 7.9
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r6``
+     - threshold voltage only, no wire moves: 2,293 cells to RVT
+     - recovered tile; every worst slack as at the start
+     - 1.7
+     - 0
+     - 7.3
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r7``
+     - sign-off of the tile of ``r6`` (``signoff/l1_tile_recover.toml``)
+     - FAIL in goals only: shift setup at SS 6.893 ns against 7.021; 37.269 mW
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,714
+     - ``power_recovery.rst``
+   * - ``r8``
+     - ``r6`` with port cones traced through disabled arcs and the shift mode timed: 1,660 cells to RVT
+     - recovered tile; every worst slack of both modes as at the start
+     - 1.7
+     - 0
+     - 7.3
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r9``
+     - sign-off of the tile of ``r8`` (``--record``)
+     - RESULT_R9
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,714
+     - ``power_recovery.rst``
+   * - ``r10``
+     - sign-off of the block of release 1.1 with the tile of ``r8`` (``signoff/l1_cluster_recover.toml``, ``--record``)
+     - RESULT_R10
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_recovery.rst``

@@ -58,3 +58,23 @@ l1_tile,setup_slack_ns,0.004664
 l1_tile,synth_cells,18786
 l1_tile,timed_endpoints,16542
 l1_tile,wire_length_um,460637
+l1_tile_recover,bench_host_load_latency,6
+l1_tile_recover,bench_local_load_latency,4
+l1_tile_recover,bench_local_requests_per_cycle,64
+l1_tile_recover,bench_remote_load_latency,8
+l1_tile_recover,bench_remote_requests_per_cycle,8
+l1_tile_recover,bench_remote_uniform_requests_per_cycle,5.01
+l1_tile_recover,bench_subword_stores_per_cycle,0.5
+l1_tile_recover,cell_area_um2,3713.67
+l1_tile_recover,core_area_um2,17876.7
+l1_tile_recover,die_area_um2,18459
+l1_tile_recover,excepted_endpoints,0
+l1_tile_recover,exceptions,4
+l1_tile_recover,hold_slack_ns,0.00904
+l1_tile_recover,logic_power_mw,13.662
+l1_tile_recover,period_ns,1.176
+l1_tile_recover,power_mw,37.2847
+l1_tile_recover,setup_slack_ns,0.004664
+l1_tile_recover,synth_cells,18786
+l1_tile_recover,timed_endpoints,16542
+l1_tile_recover,wire_length_um,460637

@@ -17,8 +17,8 @@ define run_recover
 	@mkdir -p $(2)/reports
 	@echo "$(1): $(4) ($(RECOVER_CORNERS))"
 	@cd $(2) && DESIGN=$(1) RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2)/reports) \
-	  STAGE_INPUT=$(abspath $(3)) SDC_FILE=$(abspath $(SDC_$(1))) RULES_TCL=$(abspath $(RULES)) \
-	  CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
+	  STAGE_INPUT=$(abspath $(3)) SDC_FILE=$(abspath $(SDC_$(1))) SHIFT_SDC_FILE=$(abspath constraints/$(1).shift.sdc) \
+	  RULES_TCL=$(abspath $(RULES)) CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
 	  MACRO_LIBS="$(call recover_macro_libs,$(1),SS)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $(foreach corner,$(RECOVER_CORNERS),LIB_FILES_$(corner)="$(call corner_libs,$(corner))" \
 	    MACRO_LIBS_$(corner)="$(call recover_macro_libs,$(1),$(corner))") \
@@ -35,7 +35,7 @@ recover-tile: $(RECOVER_TILE)/final.def $(RECOVER_TILE)/final.gds $(RECOVER_TILE
 
 $(RECOVER_TILE)/recover.odb $(RECOVER_TILE)/recover.def $(RECOVER_TILE)/recover.v &: $(TILE)/eco.odb \
 		$(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/common/recover.tcl \
-		flow/l1_tile/recover.tcl) $(RULES)
+		flow/l1_tile/recover.tcl constraints/l1_tile.shift.sdc) $(RULES)
 	$(call run_recover,l1_tile,$(RECOVER_TILE),$<,l1_tile/recover)
 
 $(RECOVER_TILE)/final.def: $(RECOVER_TILE)/recover.def
@@ -243,3 +243,4 @@ doc/l1_tile_recovered.png: $(RECOVER_TILE)/final.def $(RECOVER_TILE)/reports/rec
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" DEF=$< CHANGES=$(RECOVER_TILE)/reports/recover_changes.txt \
 	  PNG=$@ WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/picture_recovered.tcl \
 	  > $(RECOVER_TILE)/picture.log 2>&1 || { tail -20 $(RECOVER_TILE)/picture.log; exit 1; }
+$(eval $(call track,constraints/l1_tile.shift.sdc))

@@ -34,8 +34,8 @@ proc write_slack_table {channel title table near} {
 # Cells that keep their master. Registers, clock gates, macros and every cell on a clock net keep the tree and
 # its arrivals. A net whose setup or hold slack lies within the guard keeps every cell on it, so that no load
 # that becomes smaller speeds up a path near its hold limit and no path near its setup limit changes at all.
-# The nets of the port paths are kept whole too: their slack counts twice, inside the level and across the
-# hierarchy, where the level cannot see it.
+# The nets of the port paths are kept whole too, in every mode: their slack counts twice, inside the level and
+# across the hierarchy, where the level cannot see it.
 proc held_cells {block setup_guard hold_guard} {
     set held {}
     set nets {}
@@ -51,7 +51,8 @@ proc held_cells {block setup_guard hold_guard} {
     }
 
     set inputs [lmap port [all_inputs] { expr {[get_full_name $port] eq "clk" ? [continue] : $port} }]
-    set port_cells [concat [get_fanout -flat -only_cells -from $inputs] [get_fanin -flat -only_cells -to [all_outputs]]]
+    set port_cells [concat [get_fanout -flat -only_cells -trace_arcs all -from $inputs] \
+        [get_fanin -flat -only_cells -trace_arcs all -to [all_outputs]]]
     foreach cell $port_cells {
         if {[get_full_name $cell] eq ""} continue
         foreach pin [get_pins -quiet -of_objects $cell] { dict set nets [get_full_name [get_nets -quiet -of_objects $pin]] port }
@@ -186,14 +187,19 @@ proc recover_level {title} {
     global block corners results reports report near_limit recover_setup_margin recover_setup_guard \
         recover_hold_guard restore_setup_limit restore_hold_limit
 
-    # Timing of the start database
+    # Timing of the start database in both modes
     read_routed_parasitics $results/recover_start.spef
     set before [slack_table $corners $near_limit]
+    read_sdc $::env(SHIFT_SDC_FILE)
+    set before_shift [slack_table $corners $near_limit]
+    read_sdc $::env(SDC_FILE)
     set out [open $report w]
-    write_slack_table $out $title $before $near_limit
+    write_slack_table $out "$title, func" $before $near_limit
+    write_slack_table $out "$title, shift" $before_shift $near_limit
     report_clock_arrivals clk $corners $out
     close $out
-    write_slack_table stdout $title $before $near_limit
+    write_slack_table stdout "$title, func" $before $near_limit
+    write_slack_table stdout "$title, shift" $before_shift $near_limit
 
     # Recovery by threshold voltage, so that no wire moves. Clock arrivals then stay exactly as they were, and with
     # them the port budgets, which count from the mean arrival.
@@ -203,16 +209,19 @@ proc recover_level {title} {
     swap_threshold $block $held $recover_setup_margin
     read_routed_parasitics $results/recover.spef
 
-    # Changes on paths near a limit, or below the start's worst slack of their corner and check, go back
+    # Changes on paths near a limit, or below the start's worst slack of their mode, corner and check, go back
     for {set round 1} {1} {incr round} {
         set changed [changed_cells $block $start_masters]
         set restore [cells_to_restore $changed $restore_setup_limit $restore_hold_limit]
-        dict for {corner kinds} $before {
-            foreach {kind delay} {setup max hold min} {
-                set limit [expr {[lindex [dict get $kinds $kind] 0] - 0.01}]
-                dict for {name _} [cells_below $corner $delay $limit] {
-                    if {[dict exists $changed $name] && [lindex [dict get $changed $name] 0] ne ""} {
-                        dict set restore $name [lindex [dict get $changed $name] 0]
+        foreach {sdc start} [list $::env(SHIFT_SDC_FILE) $before_shift $::env(SDC_FILE) $before] {
+            read_sdc $sdc
+            dict for {corner kinds} $start {
+                foreach {kind delay} {setup max hold min} {
+                    set limit [expr {[lindex [dict get $kinds $kind] 0] - 0.01}]
+                    dict for {name _} [cells_below $corner $delay $limit] {
+                        if {[dict exists $changed $name] && [lindex [dict get $changed $name] 0] ne ""} {
+                            dict set restore $name [lindex [dict get $changed $name] 0]
+                        }
                     }
                 }
             }
@@ -239,8 +248,12 @@ proc recover_level {title} {
 
     # Timing after the recovery
     set after [slack_table $corners $near_limit]
+    read_sdc $::env(SHIFT_SDC_FILE)
+    set after_shift [slack_table $corners $near_limit]
+    read_sdc $::env(SDC_FILE)
     set out [open $report a]
-    write_slack_table $out "after recovery" $after $near_limit
+    write_slack_table $out "after recovery, func" $after $near_limit
+    write_slack_table $out "after recovery, shift" $after_shift $near_limit
     report_clock_arrivals clk $corners $out
     close $out
     foreach corner $corners {
@@ -249,5 +262,6 @@ proc recover_level {title} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_design_area >> $report
-    write_slack_table stdout "after recovery" $after $near_limit
+    write_slack_table stdout "after recovery, func" $after $near_limit
+    write_slack_table stdout "after recovery, shift" $after_shift $near_limit
 }

@@ -1,0 +1,340 @@
+Power recovery of release 1.2
+=============================
+
+Release 1.2 takes power out of the signed-off layouts without giving any
+margin away. The stage is ``flow/l1_tile/recover.tcl`` on the routed tile of
+release 1.0 (``make recover-tile``, folder ``build/recover``). The block of
+release 1.2 is the changed block of release 1.1 with the recovered tile in
+each of its eight places (``make recover-top``). Runs ``r1`` to ``r6`` and ``r8``
+are the stage's trials, ``p1`` a sign-off power run of trial ``r2``, and
+``r7``, ``r9`` and ``r10`` sign-off runs.
+
+Where the power is
+------------------
+
+The breakdown comes from the sign-off runs of release 1.1's layouts in the
+project folder (their figures equal those of run ``s26``), by
+``scripts/power_breakdown.py``, which sorts sign-off's per-instance power
+into cell classes. Clock tree cells are the buffers that drive a clock net
+of the DEF, and the other classes follow the names that synthesis and the
+repairs give. Power is at TT on the bench ``workload`` (mW).
+
+.. list-table:: One tile of release 1.0 (37.332 mW: internal 26.950, switching 7.133, leakage 2.129)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - SRAMs (with 0.07 mW each from ``power.macro_mw``: 23.623)
+     - 16
+     - 20.246
+     - 0.194
+     - 2.062
+     - 22.503
+   * - Clock tree buffers, and the clock nets they drive
+     - 356
+     - 1.616
+     - 1.449
+     - 0.018
+     - 3.082
+   * - Clock gates
+     - 33
+     - 0.025
+     - 0.019
+     - 0.000
+     - 0.045
+   * - Registers
+     - 3,574
+     - 3.501
+     - 0.568
+     - 0.002
+     - 4.071
+   * - Hold buffers
+     - 2,176
+     - 0.351
+     - 0.102
+     - 0.000
+     - 0.453
+   * - Setup repair buffers and inverters
+     - 5,299
+     - 0.271
+     - 2.399
+     - 0.015
+     - 2.685
+   * - Slew and load repair buffers
+     - 258
+     - 0.018
+     - 0.089
+     - 0.000
+     - 0.107
+   * - Port buffers
+     - 994
+     - 0.132
+     - 0.332
+     - 0.005
+     - 0.469
+   * - Buffers and inverters of synthesis
+     - 3,247
+     - 0.076
+     - 0.741
+     - 0.003
+     - 0.820
+   * - Other logic
+     - 11,603
+     - 0.715
+     - 1.239
+     - 0.024
+     - 1.977
+
+.. list-table:: The top's own cells in release 1.1 (5.505 mW of the block's 304.160; the tiles count 8 x 37.332)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock tree buffers, and the clock nets they drive
+     - 493
+     - 0.846
+     - 0.548
+     - 0.034
+     - 1.428
+   * - Clock gates
+     - 49
+     - 0.017
+     - 0.001
+     - 0.000
+     - 0.018
+   * - Registers
+     - 2,587
+     - 0.368
+     - 0.000
+     - 0.001
+     - 0.369
+   * - Hold buffers
+     - 3,857
+     - 0.599
+     - 0.356
+     - 0.000
+     - 0.955
+   * - Setup repair buffers and inverters
+     - 5,889
+     - 0.000
+     - 0.000
+     - 0.147
+     - 0.147
+   * - Slew and load repair buffers
+     - 1,185
+     - 0.000
+     - 0.000
+     - 0.029
+     - 0.030
+   * - Port buffers
+     - 7,415
+     - 1.219
+     - 1.255
+     - 0.003
+     - 2.476
+   * - Buffers and inverters of synthesis, other logic, ties
+     - 7,354
+     - 0.000
+     - 0.000
+     - 0.081
+     - 0.082
+
+So the block draws 115.176 mW outside its SRAMs, 8 x 13.709 mW in the tiles
+and 5.505 mW in the top. In a tile, the clock tree and the registers draw
+7.2 mW, over half. Of the 3,574 registers, 2,558 sit behind the 33 clock
+gates, which the workload opens in 60% of cycles on average. The other
+1,016 are clocked every cycle: 416 in the remote response merge buffer
+(``u_merge``, 0.637 mW), 144 in the crossbar's arbiters, 126 in the
+incoming request path (``u_tgt``) and 160 in the response return stages.
+The repair buffers draw little of their own: their switching power is that
+of the long wires they drive, which stay whether or not they do. In the top,
+the workload leaves the crossbar idle (its 49 clock gates are open in 0.9%
+of cycles), so its logic draws leakage only. The top's power is in the port
+buffers and the hold buffers on the core ports, which carry the workload's
+traffic, and in its clock tree.
+
+Candidates for a later release, in the RTL
+------------------------------------------
+
+Clock gates on the registers that are clocked every cycle would take most of
+their clock pin power, since the workload writes the merge buffer, the
+incoming request path and the return stages rarely. At the 1.1 to 1.2 uW
+that each ungated register draws, that is up to 1.0 mW a tile, 8 mW at the
+block (an estimate from the table above; the enable's duty in the workload
+sets the real figure).
+
+The attempts
+------------
+
+Every trial starts from the routed tile of release 1.0 and holds the same
+cells: registers, clock gates, SRAMs, every cell on a clock net, every cell
+on a net of a port path (the port paths also count across the hierarchy,
+where the stage cannot time them), and every cell on a net whose setup or
+hold slack at any corner lies within 20 ps. The stage's own timing, read
+from the router's extraction, is the table below. Sign-off's extraction
+gives other values, such as 4.7 ps for the worst SS setup of release 1.0.
+
+.. list-table:: Stage timing of the tile (ps) and endpoints within 10 ps of their limit
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF hold
+     - Ends within 10 ps (SS setup, FF hold)
+   * - start
+     - routed tile of release 1.0
+     - 1.73
+     - 26.96
+     - 45.19
+     - 16.25
+     - 7.28
+     - 67, 15
+   * - ``r1``
+     - power recovery of the router's repair with a 20 ps setup margin, incremental routing
+     - 1.64 (SS and FF loaded)
+     - 26.96
+     -
+     -
+     - 7.19
+     - the repair took its own changes back
+   * - ``r2``
+     - the same with a 5 ps margin: 1,860 cells smaller, 2,186 of another threshold voltage, 156 larger
+     - -19.56
+     - 26.58
+     -
+     -
+     - 8.05
+     - 43, 16
+   * - ``r3``
+     - ``r2`` with rounds that restore the changed cells on paths within 10 ps (46 cells)
+     - 5.39
+     - 26.63
+     -
+     -
+     - 8.03
+     - 35, 16
+   * - ``r4``
+     - ``r3`` at all three corners, with 53 of 219 clock leaves from BUFx12 to BUFx4f
+     - -0.98
+     - 27.21
+     - 45.14
+     - 15.07
+     - 7.80
+     - 79, 16
+   * - ``r5``
+     - ``r3`` at all three corners, restoring also what lies below the start's worst slack of its corner
+     - -0.89
+     - 27.00
+     - 44.58
+     - 15.27
+     - 7.90
+     - 80, 17
+   * - ``r6``
+     - threshold voltage only, no wire moves: 2,293 of 3,182 free cells to RVT (1,274 from SLVT, 1,019 from LVT)
+     - 1.73
+     - 26.96
+     - 45.19
+     - 16.25
+     - 7.28
+     - 67, 15
+   * - ``r8``
+     - ``r6`` with the port paths traced through arcs that case analysis disables, and the shift mode timed: 1,660 of 1,818 free cells to RVT
+     - 1.73
+     - 26.96
+     - 45.19
+     - 16.25
+     - 7.28
+     - 67, 15
+
+Attempt one was sizing (``r1`` to ``r3``). Sign-off's power run ``p1`` on
+the layout of ``r2`` gave 37.175 mW for the tile, 0.157 mW less, before
+any change was restored. Smaller cells save little here because the
+switching power sits in the wires. Restoring the changes near a limit
+brought setup back, but SS hold fell by 0.33 ps on a path that held no
+changed cell. The rerouted wires had moved it.
+
+Attempt two was the clock leaves. A trial in the stage's timing session, on
+the routed tile at TT with every one of the 238 BUFx12 leaves resized, gave
+these figures (clock power with full activity on every clock net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf buffer
+     - Clock power (mW)
+     - Latency min / max (ps)
+     - Skew (ps)
+   * - BUFx12 (release 1.0)
+     - 4.46
+     - 165.7 / 236.2
+     - 70.5
+   * - BUFx8
+     - 3.93
+     - 166.1 / 236.8
+     - 70.7
+   * - BUFx6f
+     - 3.71
+     - 161.9 / 232.8
+     - 70.9
+   * - BUFx4f
+     - 3.49
+     - 163.8 / 236.4
+     - 72.7
+
+The smaller leaf loads its driver less, so the latency hardly changes, and
+the leaves held about 1 mW a tile at full activity. In ``r4`` only 53
+leaves could change, since the others clock registers of port paths or of
+paths within 20 ps. The SS setup slack still fell to -0.98 ps, on an output
+port (``init_req_wdata[22]``). The port budgets count from the register
+whose clock arrival lies nearest the mean (the sign-off command's
+``at_mean_arrival``), and moving some arrivals by a few ps chose another
+register, 2.7 ps earlier. ``r5`` shows that a change of the wires alone does
+the same: the rerouted neighbours of the clock nets moved the mean arrival by
+0.6 ps, another register was chosen, and the same port path fell to
+-0.89 ps. Sizing a cell moves its pins, so any sizing reroutes.
+
+Attempt three (``r6``) keeps every wire. The three flavours of each cell
+share their layout outside the threshold implant, so a cell can take RVT in
+place. Each free cell takes RVT where the worst setup slack of its pins
+stays above 20 ps afterwards, and a round of restores follows, which found
+nothing. Every worst slack and every count of near endpoints is that of the
+start, at all three corners. Sign-off of that tile, run ``r7``, passed every
+check but three goals. The tile drew 37.269 mW (0.063 mW less), and the
+functional slacks equalled those of release 1.0 at every corner. In the
+shift mode, though, setup fell from 7.021 to 6.893 ns at SS, on the path
+from ``rst_n`` to a bank's clock gate enable. In the functional mode case
+analysis disables that path, so the stage had seen no slack on its cells,
+and the port cones, traced along timed arcs only, had left them out.
+``r8`` traces the port cones through every arc and times the shift mode
+too, restoring what falls below the start's worst slack there. It gives
+1,660 cells RVT, and every worst slack of both modes stays as at the start.
+
+A fourth trial applied attempt three to the top's own cells: 7,825 of
+11,106 free cells took RVT and 26 went back, but the worst SS setup slack
+fell from 15.36 to 14.98 ps, on a path between two tiles whose cells had
+all kept their masters. A second session, without the restore round,
+showed the cause on that path: 15.34 ps after the swaps, with the slew at
+the output of an AND4 on the path 0.03 ps lower. The timer gives a gate's
+output the worst slew of all its inputs, and side inputs fed by swapped
+cells had changed it. Holding the nets within 20 ps does not cover the
+nets that feed their cells, so the top's cells keep their masters in
+release 1.2, and the block is that of release 1.1 with the recovered tile.
+A later recovery of the top should also hold the nets that feed every cell
+on a net within the guard.
+
+Result
+------
+
+FILLED IN BELOW
