@@ -1,5 +1,5 @@
-# Release 1.2: power recovery on the routed tile of release 1.0, and the block of release 1.1 with the recovered
-# tile, in a build folder of their own, for inclusion at the end of the Makefile
+# Release 1.2: power recovery on the routed tile of release 1.0 and on the changed block of release 1.1 with the
+# recovered tile, in a build folder of their own, for inclusion at the end of the Makefile
 
 RECOVER := $(BUILD)/recover
 RECOVER_TILE := $(RECOVER)/l1_tile
@@ -17,8 +17,8 @@ define run_recover
 	@mkdir -p $(2)/reports
 	@echo "$(1): $(4) ($(RECOVER_CORNERS))"
 	@cd $(2) && DESIGN=$(1) RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2)/reports) \
-	  STAGE_INPUT=$(abspath $(3)) SDC_FILE=$(abspath $(SDC_$(1))) SHIFT_SDC_FILE=$(abspath constraints/$(1).shift.sdc) \
-	  RULES_TCL=$(abspath $(RULES)) CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
+	  STAGE_INPUT=$(abspath $(3)) SDC_FILE=$(abspath $(SDC_$(1))) RULES_TCL=$(abspath $(RULES)) \
+	  CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
 	  MACRO_LIBS="$(call recover_macro_libs,$(1),SS)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $(foreach corner,$(RECOVER_CORNERS),LIB_FILES_$(corner)="$(call corner_libs,$(corner))" \
 	    MACRO_LIBS_$(corner)="$(call recover_macro_libs,$(1),$(corner))") \
@@ -35,7 +35,7 @@ recover-tile: $(RECOVER_TILE)/final.def $(RECOVER_TILE)/final.gds $(RECOVER_TILE
 
 $(RECOVER_TILE)/recover.odb $(RECOVER_TILE)/recover.def $(RECOVER_TILE)/recover.v &: $(TILE)/eco.odb \
 		$(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/common/recover.tcl \
-		flow/l1_tile/recover.tcl constraints/l1_tile.shift.sdc) $(RULES)
+		flow/l1_tile/recover.tcl) $(RULES)
 	$(call run_recover,l1_tile,$(RECOVER_TILE),$<,l1_tile/recover)
 
 $(RECOVER_TILE)/final.def: $(RECOVER_TILE)/recover.def
@@ -66,16 +66,13 @@ $(RECOVER_TILE)/l1_tile_typical.lib: $(RECOVER_TILE_VIEW_INPUTS)
 $(RECOVER_TILE)/l1_tile_fast.lib: $(RECOVER_TILE_VIEW_INPUTS)
 	$(call recover_tile_view,FF)
 
-# The block: the changed block of release 1.1 with the recovered tile. The top's own cells keep their masters; a
-# trial of the same recovery there lowered the worst setup slack at SS (runs/power_recovery.rst).
+# The block: the changed block of release 1.1 with the recovered tile, and its own cells recovered in the same way
 recover-top: $(RECOVER_TOP)/final.def $(RECOVER_TOP)/final.gds
 
-$(RECOVER_TOP)/recover.odb $(RECOVER_TOP)/recover.def $(RECOVER_TOP)/recover.v &: $(ECO_TOP)/lock.odb $(ECO_TOP)/lock.def \
-		$(ECO_TOP)/lock.v
-	@mkdir -p $(RECOVER_TOP)
-	cp $(ECO_TOP)/lock.odb $(RECOVER_TOP)/recover.odb
-	cp $(ECO_TOP)/lock.def $(RECOVER_TOP)/recover.def
-	cp $(ECO_TOP)/lock.v $(RECOVER_TOP)/recover.v
+$(RECOVER_TOP)/recover.odb $(RECOVER_TOP)/recover.def $(RECOVER_TOP)/recover.v &: $(ECO_TOP)/lock.odb \
+		$(RECOVER_TILE_VIEWS) $(call stamp,$(TOP_COMMON) flow/common/clock.tcl flow/common/eco.tcl \
+		flow/common/recover.tcl flow/l1_cluster/recover.tcl $(TOP_REPAIR_HOOK)) $(RULES)
+	$(call run_recover,l1_cluster,$(RECOVER_TOP),$<,l1_cluster/recover)
 
 $(RECOVER_TOP)/final.def: $(RECOVER_TOP)/recover.def
 	cp $< $@
@@ -243,4 +240,3 @@ doc/l1_tile_recovered.png: $(RECOVER_TILE)/final.def $(RECOVER_TILE)/reports/rec
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(SC_LEFS) $(SRAM_LEF)" DEF=$< CHANGES=$(RECOVER_TILE)/reports/recover_changes.txt \
 	  PNG=$@ WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/picture_recovered.tcl \
 	  > $(RECOVER_TILE)/picture.log 2>&1 || { tail -20 $(RECOVER_TILE)/picture.log; exit 1; }
-$(eval $(call track,constraints/l1_tile.shift.sdc))

@@ -2,7 +2,7 @@
 include = ["signoff/l1_cluster.limits.toml", "signoff/l1_cluster.power.toml", "signoff/l1_cluster.common.toml"]
 design = "build/eco/design.json"
 
-# The top's own cells keep their masters, so the netlist is that of the patched synthesis of release 1.1
+# The netlist is that of the patched synthesis of release 1.1: the recovery changes threshold voltages only
 [files]
 synth = "build/eco/l1_cluster/synth.v"
 def = "build/recover/l1_cluster/final.def"
@@ -19,11 +19,15 @@ gds = "build/recover/l1_tile/final.gds"
 lib = { slow = "build/recover/l1_tile/l1_tile_slow.lib", typical = "build/recover/l1_tile/l1_tile_typical.lib", fast = "build/recover/l1_tile/l1_tile_fast.lib" }
 report = "build/signoff/l1_tile_recover/report.json"
 
-# The block is judged against the changed block of release 1.1 that make builds from the same checkout. Only the
-# tiles' layouts and views change.
+# The recovery is judged against the changed block of release 1.1 that make builds from the same checkout
 [frozen]
 start = "build/eco/l1_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Size of the change: threshold voltages only, at most on the 7,730 cells that the stage found free in run c5
+[[goal]]
+figure = "cells_resized"
+max = 7730
 
 [[goal]]
 figure = "cells_added"
@@ -31,10 +35,6 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
 max = 0
 
 [[goal]]

@@ -12,6 +12,27 @@ gds = "build/recover/l1_tile/final.gds"
 start = "build/l1_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# Size of the change: threshold voltages only, at most on the 833 cells that the stage found free in run r13
+[[goal]]
+figure = "cells_resized"
+max = 833
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 # No margin given away: every worst slack of release 1.0, by mode and corner (run s26)
 [[goal]]
 figure = "setup_slack_func_SS_ns"

@@ -32,11 +32,10 @@ proc write_slack_table {channel title table near} {
 }
 
 # Cells that keep their master. Registers, clock gates, macros and every cell on a clock net keep the tree and
-# its arrivals. A net whose setup or hold slack lies within the guard keeps every cell on it, so that no load
-# that becomes smaller speeds up a path near its hold limit and no path near its setup limit changes at all.
-# The nets of the port paths are kept whole too, in every mode: their slack counts twice, inside the level and
-# across the hierarchy, where the level cannot see it.
-proc held_cells {block setup_guard hold_guard} {
+# its arrivals. A net whose setup or hold slack lies within the guard keeps every cell on it, so that no path
+# near a limit changes at all. With port_paths, the nets of the port paths are kept whole too, in every mode:
+# a tile's port paths count twice, inside the tile and across the hierarchy, where the tile cannot see them.
+proc held_cells {block setup_guard hold_guard port_paths} {
     set held {}
     set nets {}
     foreach inst [$block getInsts] {
@@ -50,12 +49,16 @@ proc held_cells {block setup_guard hold_guard} {
         }
     }
 
-    set inputs [lmap port [all_inputs] { expr {[get_full_name $port] eq "clk" ? [continue] : $port} }]
-    set port_cells [concat [get_fanout -flat -only_cells -trace_arcs all -from $inputs] \
-        [get_fanin -flat -only_cells -trace_arcs all -to [all_outputs]]]
-    foreach cell $port_cells {
-        if {[get_full_name $cell] eq ""} continue
-        foreach pin [get_pins -quiet -of_objects $cell] { dict set nets [get_full_name [get_nets -quiet -of_objects $pin]] port }
+    if {$port_paths} {
+        set inputs [lmap port [all_inputs] { expr {[get_full_name $port] eq "clk" ? [continue] : $port} }]
+        set port_cells [concat [get_fanout -flat -only_cells -trace_arcs all -from $inputs] \
+            [get_fanin -flat -only_cells -trace_arcs all -to [all_outputs]]]
+        foreach cell $port_cells {
+            if {[get_full_name $cell] eq ""} continue
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                dict set nets [get_full_name [get_nets -quiet -of_objects $pin]] port
+            }
+        }
     }
 
     foreach net [$block getNets] {
@@ -72,14 +75,34 @@ proc held_cells {block setup_guard hold_guard} {
         }
     }
 
-    set counts {port 0 slack 0}
+    # So are the nets of the whole fan-in cone of each net near a limit: the timer gives a gate's output the worst
+    # slew of all its inputs, so a changed cell anywhere in the cone moves the path.
+    set drivers {}
+    dict for {name why} $nets {
+        if {$why ne "slack"} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers {*}[get_pins -quiet [$iterm getName /]] }
+        }
+    }
+    if {[llength $drivers]} {
+        foreach cell [get_fanin -flat -only_cells -to $drivers] {
+            if {[get_full_name $cell] eq ""} continue
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                set net [get_full_name [get_nets -quiet -of_objects $pin]]
+                if {$net ne "" && ![dict exists $nets $net]} { dict set nets $net feed }
+            }
+        }
+    }
+
+    set counts {port 0 slack 0 feed 0}
     dict for {name why} $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         dict incr counts $why
         foreach iterm [$net getITerms] { dict set held [[$iterm getInst] getName] 1 }
     }
-    puts "recover: [dict size $held] cells held ([dict get $counts port] nets of port paths, [dict get $counts slack] nets near a limit)"
+    puts [format "recover: %d cells held (%d nets of port paths, %d nets near a limit and %d of their fan-in cones)" \
+        [dict size $held] [dict get $counts port] [dict get $counts slack] [dict get $counts feed]]
     return [dict keys $held]
 }
 
@@ -111,8 +134,9 @@ proc cell_setup_slack {cell} {
     return $worst
 }
 
-# Each cell that is not held takes the regular threshold voltage where its paths keep the margin afterwards. The
-# flavours share every footprint, so no wire moves.
+# Each cell that is not held takes the regular threshold voltage where its paths keep the margin afterwards. A
+# cell that the functional mode does not time, such as the test logic, keeps its master. The flavours share every
+# footprint, so no wire moves.
 proc swap_threshold {block held margin} {
     set db [ord::get_db]
     set candidates {}
@@ -128,7 +152,7 @@ proc swap_threshold {block held margin} {
         lassign $candidate name old new
         set cell [get_cells $name]
         set before [cell_setup_slack $cell]
-        if {$before ne "" && $before < $margin} continue
+        if {$before eq "" || $before < $margin} continue
         replace_cell $cell $new
         set after [cell_setup_slack $cell]
         if {$after ne "" && $after < $margin} {
@@ -185,43 +209,35 @@ proc cells_to_restore {changed setup_limit hold_limit} {
 # changes near a limit, and timing after. The level's stage script sets the margins and guards.
 proc recover_level {title} {
     global block corners results reports report near_limit recover_setup_margin recover_setup_guard \
-        recover_hold_guard restore_setup_limit restore_hold_limit
+        recover_hold_guard restore_setup_limit restore_hold_limit recover_port_paths
 
-    # Timing of the start database in both modes
+    # Timing of the start database
     read_routed_parasitics $results/recover_start.spef
     set before [slack_table $corners $near_limit]
-    read_sdc $::env(SHIFT_SDC_FILE)
-    set before_shift [slack_table $corners $near_limit]
-    read_sdc $::env(SDC_FILE)
     set out [open $report w]
-    write_slack_table $out "$title, func" $before $near_limit
-    write_slack_table $out "$title, shift" $before_shift $near_limit
+    write_slack_table $out $title $before $near_limit
     report_clock_arrivals clk $corners $out
     close $out
-    write_slack_table stdout "$title, func" $before $near_limit
-    write_slack_table stdout "$title, shift" $before_shift $near_limit
+    write_slack_table stdout $title $before $near_limit
 
     # Recovery by threshold voltage, so that no wire moves. Clock arrivals then stay exactly as they were, and with
     # them the port budgets, which count from the mean arrival.
     set held {}
-    foreach name [held_cells $block $recover_setup_guard $recover_hold_guard] { dict set held $name 1 }
+    foreach name [held_cells $block $recover_setup_guard $recover_hold_guard $recover_port_paths] { dict set held $name 1 }
     set start_masters [cell_masters $block]
     swap_threshold $block $held $recover_setup_margin
     read_routed_parasitics $results/recover.spef
 
-    # Changes on paths near a limit, or below the start's worst slack of their mode, corner and check, go back
+    # Changes on paths near a limit, or below the start's worst slack of their corner and check, go back
     for {set round 1} {1} {incr round} {
         set changed [changed_cells $block $start_masters]
         set restore [cells_to_restore $changed $restore_setup_limit $restore_hold_limit]
-        foreach {sdc start} [list $::env(SHIFT_SDC_FILE) $before_shift $::env(SDC_FILE) $before] {
-            read_sdc $sdc
-            dict for {corner kinds} $start {
-                foreach {kind delay} {setup max hold min} {
-                    set limit [expr {[lindex [dict get $kinds $kind] 0] - 0.01}]
-                    dict for {name _} [cells_below $corner $delay $limit] {
-                        if {[dict exists $changed $name] && [lindex [dict get $changed $name] 0] ne ""} {
-                            dict set restore $name [lindex [dict get $changed $name] 0]
-                        }
+        dict for {corner kinds} $before {
+            foreach {kind delay} {setup max hold min} {
+                set limit [expr {[lindex [dict get $kinds $kind] 0] - 0.01}]
+                dict for {name _} [cells_below $corner $delay $limit] {
+                    if {[dict exists $changed $name] && [lindex [dict get $changed $name] 0] ne ""} {
+                        dict set restore $name [lindex [dict get $changed $name] 0]
                     }
                 }
             }
@@ -248,12 +264,8 @@ proc recover_level {title} {
 
     # Timing after the recovery
     set after [slack_table $corners $near_limit]
-    read_sdc $::env(SHIFT_SDC_FILE)
-    set after_shift [slack_table $corners $near_limit]
-    read_sdc $::env(SDC_FILE)
     set out [open $report a]
-    write_slack_table $out "after recovery, func" $after $near_limit
-    write_slack_table $out "after recovery, shift" $after_shift $near_limit
+    write_slack_table $out "after recovery" $after $near_limit
     report_clock_arrivals clk $corners $out
     close $out
     foreach corner $corners {
@@ -262,6 +274,5 @@ proc recover_level {title} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_design_area >> $report
-    write_slack_table stdout "after recovery, func" $after $near_limit
-    write_slack_table stdout "after recovery, shift" $after_shift $near_limit
+    write_slack_table stdout "after recovery" $after $near_limit
 }
