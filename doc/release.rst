@@ -28,8 +28,8 @@ and testbench are unchanged.
   exactly, and their configurations judge them as before.
 
 ``runs/power_recovery.rst`` records the breakdown of release 1.1's power,
-the three attempts and the result. The tile changed 1,660 cells to RVT
-(917 of them from SLVT), and every worst slack of the tile stayed as it was
+the three attempts and the result. The tile changed 801 cells to RVT
+(310 of them from SLVT), and every worst slack of the tile stayed as it was
 in both modes and at all three corners in the stage's timing.
 
 Still open in release 1.2

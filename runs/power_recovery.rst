@@ -2,12 +2,13 @@ Power recovery of release 1.2
 =============================
 
 Release 1.2 takes power out of the signed-off layouts without giving any
-margin away. The stage is ``flow/l1_tile/recover.tcl`` on the routed tile of
-release 1.0 (``make recover-tile``, folder ``build/recover``). The block of
-release 1.2 is the changed block of release 1.1 with the recovered tile in
-each of its eight places (``make recover-top``). Runs ``r1`` to ``r6`` and ``r8``
-are the stage's trials, ``p1`` a sign-off power run of trial ``r2``, and
-``r7``, ``r9`` and ``r10`` sign-off runs.
+margin away. ``flow/l1_tile/recover.tcl`` works on the routed tile of
+release 1.0 (``make recover-tile``) and ``flow/l1_cluster/recover.tcl`` on
+the changed block of release 1.1 with the recovered tile's views (``make
+recover-top``), both in ``build/recover``. Runs ``r1`` to ``r6``, ``r8``
+and ``r11`` to ``r13`` are trials of the tile's stage and ``c1`` to ``c6`` of
+the top's, ``p1`` is a sign-off power run of trial ``r2``, and ``r7``,
+``r9``, ``r10``, ``r14`` and ``r15`` are sign-off runs.
 
 Where the power is
 ------------------
@@ -257,6 +258,22 @@ gives other values, such as 4.7 ps for the worst SS setup of release 1.0.
      - 16.25
      - 7.28
      - 67, 15
+   * - ``r12``
+     - ``r8`` with the nets that feed the cells near a limit held, cells that the functional mode does not time held, and no timing of the shift mode in the stage: 1,633 of 1,778 free cells to RVT (``r11`` gave the same)
+     - 1.73
+     - 26.96
+     - 45.19
+     - 16.25
+     - 7.28
+     - 67, 15
+   * - ``r13``
+     - ``r12`` with every net of the fan-in cones of the nets near a limit held: 801 of 833 free cells to RVT (310 from SLVT, 491 from LVT)
+     - 1.73
+     - 26.96
+     - 45.19
+     - 16.25
+     - 7.28
+     - 67, 15
 
 Attempt one was sizing (``r1`` to ``r3``). Sign-off's power run ``p1`` on
 the layout of ``r2`` gave 37.175 mW for the tile, 0.157 mW less, before
@@ -321,20 +338,43 @@ and the port cones, traced along timed arcs only, had left them out.
 too, restoring what falls below the start's worst slack there. It gives
 1,660 cells RVT, and every worst slack of both modes stays as at the start.
 
-A fourth trial applied attempt three to the top's own cells: 7,825 of
-11,106 free cells took RVT and 26 went back, but the worst SS setup slack
-fell from 15.36 to 14.98 ps, on a path between two tiles whose cells had
-all kept their masters. A second session, without the restore round,
-showed the cause on that path: 15.34 ps after the swaps, with the slew at
-the output of an AND4 on the path 0.03 ps lower. The timer gives a gate's
-output the worst slew of all its inputs, and side inputs fed by swapped
-cells had changed it. Holding the nets within 20 ps does not cover the
-nets that feed their cells, so the top's cells keep their masters in
-release 1.2, and the block is that of release 1.1 with the recovered tile.
-A later recovery of the top should also hold the nets that feed every cell
-on a net within the guard.
+Attempt three needed four more corrections before it held every slack.
+Trials ``c1`` to ``c6`` apply it to the top's own cells with the recovered
+tile's views.
+
+* ``c1``: 7,825 of 11,106 free cells took RVT and 26 went back, but the
+  worst SS setup slack fell from 15.36 to 14.98 ps, on a path between two
+  tiles whose cells had all kept their masters. ``c2``, a session without
+  the restore round, showed the cause: 15.34 ps after the swaps, with the
+  slew at the output of an AND4 on the path 0.03 ps lower. The timer gives
+  a gate's output the worst slew of all its inputs, so a swapped cell on a
+  side input moves a path that holds no changed cell.
+* ``c3`` and the tile's ``r11`` held the nets that feed the cells near a
+  limit too. ``c3`` also timed the shift mode by reading its constraints
+  over the functional ones in one session, which works for the tile, whose
+  two files set the same things, but not for the top: the functional file's
+  exceptions stayed, and the shift slacks read -2,870 ps. The stage now
+  times the functional mode only, and cells that it does not time, such as
+  the test logic, keep their masters (``r12``); sign-off judges the shift
+  mode.
+* ``c4`` still lost 0.04 ps at SS with the feeding nets held, since slews
+  merge at every gate of a cone. ``c5`` and ``r13`` hold every net of the
+  fan-in cone of each net within 20 ps. The tile then changes 801 of 833
+  free cells and the top 5,995 of 7,730, and every worst slack of both
+  levels in the stages' timing is that of the start or better.
+* The own flat check of ``c5`` with the tile of ``r13`` then failed at SS
+  by 12.6 ps, on the output ``host_rsp_rdata[21]``. The flat check counts
+  the block's port budgets from the mean clock arrival of the whole block,
+  tiles included, and the top's stage from that of the top's own
+  registers, which lies earlier; a path with 20 ps in the top's timing had
+  none flat. ``c6`` holds the block's port paths as the tile's stage holds
+  the tile's, and leaves the paths between tiles free, whose flat slack
+  followed the top's timing (the request span fell from 71.7 to 20.5 ps in
+  ``c5``, as the 20 ps margin allows). It changes 4,341 of 5,401 free cells
+  (4,207 from SLVT), with every worst slack of the start at all three
+  corners.
 
 Result
 ------
 
-FILLED IN BELOW
+RESULT_TEXT

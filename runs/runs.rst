@@ -693,7 +693,7 @@ Records with the reports, diagnosis and fix are beside this file.
      - ``power_recovery.rst``
    * - ``r9``
      - sign-off of the tile of ``r8`` (``--record``)
-     - RESULT_R9
+     - PASS (29 checks), 37.285 mW; superseded by ``r14``
      - 4.7
      - 0
      - 9.0
@@ -702,8 +702,48 @@ Records with the reports, diagnosis and fix are beside this file.
      - 3,714
      - ``power_recovery.rst``
    * - ``r10``
-     - sign-off of the block of release 1.1 with the tile of ``r8`` (``signoff/l1_cluster_recover.toml``, ``--record``)
-     - RESULT_R10
+     - sign-off of the block of release 1.1 with the tile of ``r8`` and the top unchanged
+     - stopped: ``frozen`` refuses a start equal to the final layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_recovery.rst``
+   * - ``c1`` to ``c6``
+     - the top's own cells to RVT on the block of release 1.1; ``c5`` holds the fan-in cones of the nets near a limit, ``c6`` the block's port paths too: 4,341 of 5,401 free cells
+     - ``c1`` -0.38 ps at SS on unchanged cells (slews of side inputs), ``c3`` stopped (shift constraints read over the functional ones), ``c4`` -0.04 ps, ``c5`` flat check -12.6 ps on a block port, ``c6`` every worst slack as at the start
+     - 15.4
+     - 0
+     - 8.7
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r11`` to ``r13``
+     - the tile's stage with the same holds; ``r13``: 801 of 833 free cells to RVT
+     - every worst slack as at the start
+     - 1.7
+     - 0
+     - 7.3
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r14``
+     - sign-off of the tile of ``r13`` (``--record``)
+     - RESULT_R14
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,714
+     - ``power_recovery.rst``
+   * - ``r15``
+     - sign-off of the block of ``c6`` with the tile of ``r13`` (``--record``)
+     - RESULT_R15
      -
      -
      -

@@ -71,9 +71,9 @@ l1_tile_recover,die_area_um2,18459
 l1_tile_recover,excepted_endpoints,0
 l1_tile_recover,exceptions,4
 l1_tile_recover,hold_slack_ns,0.00904
-l1_tile_recover,logic_power_mw,13.662
+l1_tile_recover,logic_power_mw,13.6934
 l1_tile_recover,period_ns,1.176
-l1_tile_recover,power_mw,37.2847
+l1_tile_recover,power_mw,37.3161
 l1_tile_recover,setup_slack_ns,0.004664
 l1_tile_recover,synth_cells,18786
 l1_tile_recover,timed_endpoints,16542

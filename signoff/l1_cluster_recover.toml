@@ -24,10 +24,10 @@ report = "build/signoff/l1_tile_recover/report.json"
 start = "build/eco/l1_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Size of the change: threshold voltages only, at most on the 7,730 cells that the stage found free in run c5
+# Size of the change: threshold voltages only, at most on the 5,401 cells that the stage found free in run c6
 [[goal]]
 figure = "cells_resized"
-max = 7730
+max = 5401
 
 [[goal]]
 figure = "cells_added"

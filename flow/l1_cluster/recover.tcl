@@ -20,7 +20,8 @@ set recover_hold_guard 20
 set restore_setup_limit 10
 set restore_hold_limit 10
 
-# The top's port paths end at the block's own ports, whose budgets this stage times
-set recover_port_paths 0
+# The block's port paths are timed at the chip from the mean arrival of the whole block, tiles included, which this
+# stage cannot see; the top's paths between tiles are free
+set recover_port_paths 1
 
 recover_level "release 1.1"

@@ -13,7 +13,7 @@ block, and is closed under the product's manufacturability rules.
 ![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
 **Release 1.2, power recovery, is in progress.** `make recover-tile` gives
-the routed tile of release 1.0 the regular threshold voltage on 1,660 cells
+the routed tile of release 1.0 the regular threshold voltage on 801 cells
 that have slack to spare, without moving a wire, and `make recover-top`
 places the recovered tile in the block of release 1.1. The recovery keeps
 every worst slack of the tile in both modes and at all three corners, but
