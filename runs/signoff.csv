@@ -39,6 +39,27 @@ l1_cluster_eco,setup_slack_ns,0.007217
 l1_cluster_eco,synth_cells,10003
 l1_cluster_eco,timed_endpoints,24716
 l1_cluster_eco,wire_length_um,738272
+l1_cluster_recover,bench_host_load_latency,6
+l1_cluster_recover,bench_local_load_latency,4
+l1_cluster_recover,bench_local_requests_per_cycle,64
+l1_cluster_recover,bench_remote_load_latency,8
+l1_cluster_recover,bench_remote_requests_per_cycle,8
+l1_cluster_recover,bench_remote_uniform_requests_per_cycle,5.01
+l1_cluster_recover,bench_subword_stores_per_cycle,0.5
+l1_cluster_recover,cell_area_um2,3646.88
+l1_cluster_recover,core_area_um2,167949
+l1_cluster_recover,die_area_um2,169822
+l1_cluster_recover,excepted_endpoints,84
+l1_cluster_recover,exceptions,16
+l1_cluster_recover,hold_slack_ns,0.007458
+l1_cluster_recover,logic_power_mw,114.947
+l1_cluster_recover,max_delays_ns,3
+l1_cluster_recover,period_ns,1.176
+l1_cluster_recover,power_mw,303.931
+l1_cluster_recover,setup_slack_ns,0.005985
+l1_cluster_recover,synth_cells,10003
+l1_cluster_recover,timed_endpoints,24716
+l1_cluster_recover,wire_length_um,738272
 l1_tile,bench_host_load_latency,6
 l1_tile,bench_local_load_latency,4
 l1_tile,bench_local_requests_per_cycle,64

@@ -12,13 +12,14 @@ RECOVER_CORNERS := SS TT FF
 MACRO_LIBS_recover_top = $(SRAM_LIB) $(abspath $(RECOVER_TILE)/l1_tile_$(call corner_role,$(1)).lib)
 recover_macro_libs = $(if $(filter l1_cluster,$(1)),$(call MACRO_LIBS_recover_top,$(2)),$(call macro_libs,$(1),$(2)))
 
-# The recovery stage: $(1) level, $(2) its folder, $(3) start database, $(4) script under flow/
+# The recovery stage: $(1) level, $(2) its folder, $(3) start database, $(4) script under flow/, $(5) the start's
+# hand-off parasitics
 define run_recover
 	@mkdir -p $(2)/reports
 	@echo "$(1): $(4) ($(RECOVER_CORNERS))"
 	@cd $(2) && DESIGN=$(1) RESULTS_DIR=$(abspath $(2)) REPORTS_DIR=$(abspath $(2)/reports) \
 	  STAGE_INPUT=$(abspath $(3)) SDC_FILE=$(abspath $(SDC_$(1))) RULES_TCL=$(abspath $(RULES)) \
-	  CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
+	  RECOVER_SPEF=$(abspath $(5)) CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
 	  MACRO_LIBS="$(call recover_macro_libs,$(1),SS)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	  $(foreach corner,$(RECOVER_CORNERS),LIB_FILES_$(corner)="$(call corner_libs,$(corner))" \
 	    MACRO_LIBS_$(corner)="$(call recover_macro_libs,$(1),$(corner))") \
@@ -33,10 +34,10 @@ recover: recover-tile recover-top
 RECOVER_TILE_VIEWS := $(RECOVER_TILE)/l1_tile.lef $(foreach role,$(VIEW_ROLES),$(RECOVER_TILE)/l1_tile_$(role).lib)
 recover-tile: $(RECOVER_TILE)/final.def $(RECOVER_TILE)/final.gds $(RECOVER_TILE_VIEWS)
 
-$(RECOVER_TILE)/recover.odb $(RECOVER_TILE)/recover.def $(RECOVER_TILE)/recover.v &: $(TILE)/eco.odb \
+$(RECOVER_TILE)/recover.odb $(RECOVER_TILE)/recover.def $(RECOVER_TILE)/recover.v &: $(TILE)/eco.odb $(VIEWS)/l1_tile/l1_tile_slow.spef \
 		$(call stamp,$(TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/common/recover.tcl \
 		flow/l1_tile/recover.tcl) $(RULES)
-	$(call run_recover,l1_tile,$(RECOVER_TILE),$<,l1_tile/recover)
+	$(call run_recover,l1_tile,$(RECOVER_TILE),$<,l1_tile/recover,$(VIEWS)/l1_tile/l1_tile_slow.spef)
 
 $(RECOVER_TILE)/final.def: $(RECOVER_TILE)/recover.def
 	cp $< $@
@@ -69,10 +70,10 @@ $(RECOVER_TILE)/l1_tile_fast.lib: $(RECOVER_TILE_VIEW_INPUTS)
 # The block: the changed block of release 1.1 with the recovered tile, and its own cells recovered in the same way
 recover-top: $(RECOVER_TOP)/final.def $(RECOVER_TOP)/final.gds
 
-$(RECOVER_TOP)/recover.odb $(RECOVER_TOP)/recover.def $(RECOVER_TOP)/recover.v &: $(ECO_TOP)/lock.odb \
+$(RECOVER_TOP)/recover.odb $(RECOVER_TOP)/recover.def $(RECOVER_TOP)/recover.v &: $(ECO_TOP)/lock.odb $(ECO_VIEW_DIR)/l1_cluster_slow.spef \
 		$(RECOVER_TILE_VIEWS) $(call stamp,$(TOP_COMMON) flow/common/clock.tcl flow/common/eco.tcl \
 		flow/common/recover.tcl flow/l1_cluster/recover.tcl $(TOP_REPAIR_HOOK)) $(RULES)
-	$(call run_recover,l1_cluster,$(RECOVER_TOP),$<,l1_cluster/recover)
+	$(call run_recover,l1_cluster,$(RECOVER_TOP),$<,l1_cluster/recover,$(ECO_VIEW_DIR)/l1_cluster_slow.spef)
 
 $(RECOVER_TOP)/final.def: $(RECOVER_TOP)/recover.def
 	cp $< $@

@@ -12,10 +12,10 @@ gds = "build/recover/l1_tile/final.gds"
 start = "build/l1_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Size of the change: threshold voltages only, at most on the 833 cells that the stage found free in run r13
+# Size of the change: threshold voltages only, at most on the 821 cells that the stage found free in run r16
 [[goal]]
 figure = "cells_resized"
-max = 833
+max = 821
 
 [[goal]]
 figure = "cells_added"

@@ -211,8 +211,11 @@ proc recover_level {title} {
     global block corners results reports report near_limit recover_setup_margin recover_setup_guard \
         recover_hold_guard restore_setup_limit restore_hold_limit recover_port_paths
 
-    # Timing of the start database
-    read_routed_parasitics $results/recover_start.spef
+    # Timing of the start database, on the parasitics of its hand-off views. Sign-off extracts as these were
+    # extracted, and the router's own extraction read up to 14 ps more setup slack on the top's paths between
+    # tiles. No wire moves, so they stay valid throughout.
+    foreach corner $corners { read_spef -corner $corner $::env(RECOVER_SPEF) }
+    read_sdc $::env(SDC_FILE)
     set before [slack_table $corners $near_limit]
     set out [open $report w]
     write_slack_table $out $title $before $near_limit
@@ -226,7 +229,6 @@ proc recover_level {title} {
     foreach name [held_cells $block $recover_setup_guard $recover_hold_guard $recover_port_paths] { dict set held $name 1 }
     set start_masters [cell_masters $block]
     swap_threshold $block $held $recover_setup_margin
-    read_routed_parasitics $results/recover.spef
 
     # Changes on paths near a limit, or below the start's worst slack of their corner and check, go back
     for {set round 1} {1} {incr round} {
@@ -246,7 +248,6 @@ proc recover_level {title} {
         if {![dict size $restore]} break
         if {$round > 3} { error "recover: [dict size $restore] cells still near a limit after three rounds" }
         dict for {name master} $restore { replace_cell [get_cells $name] $master }
-        read_routed_parasitics $results/recover.spef
     }
     set changed [changed_cells $block $start_masters]
     set reshaped [reshaped_cells $changed]

@@ -19,4 +19,7 @@ set recover_hold_guard 20
 set restore_setup_limit 10
 set restore_hold_limit 10
 
+# The tile's port paths continue in the top
+set recover_port_paths 1
+
 recover_level "release 1.0"
