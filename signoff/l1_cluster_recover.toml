@@ -24,7 +24,7 @@ report = "build/signoff/l1_tile_recover/report.json"
 start = "build/eco/l1_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Size of the change: threshold voltages only, at most on the 5,372 cells that the stage found free in run c7
+# Size of the change: threshold voltages only, at most on the 5,372 cells that the stage found free in run c8
 [[goal]]
 figure = "cells_resized"
 max = 5372

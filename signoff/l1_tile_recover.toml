@@ -12,7 +12,7 @@ gds = "build/recover/l1_tile/final.gds"
 start = "build/l1_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Size of the change: threshold voltages only, at most on the 821 cells that the stage found free in run r16
+# Size of the change: threshold voltages only, at most on the 821 cells that the stage found free in run r19
 [[goal]]
 figure = "cells_resized"
 max = 821

@@ -164,6 +164,36 @@ proc swap_threshold {block held margin} {
     puts "recover: $swapped of [llength $candidates] cells take the regular threshold voltage"
 }
 
+# Worst setup slack between registers at each corner, which sets the minimum period of the level's timing view
+proc register_setup_worst {corners} {
+    set table {}
+    foreach corner $corners {
+        with_output_to_variable text {
+            report_checks -path_delay max -scenes $corner -from [all_registers -clock_pins] \
+                -to [all_registers -data_pins] -group_path_count 1 -endpoint_path_count 1 -format end
+        }
+        set slacks [lmap {line slack} [regexp -all -inline -line {(-?[\d.]+) \((?:MET|VIOLATED)\)$} $text] { set slack }]
+        if {![llength $slacks]} { error "recover: no path between registers at $corner" }
+        dict set table $corner [tcl::mathfunc::min {*}$slacks]
+    }
+    return $table
+}
+
+# Cells on the paths between registers whose setup slack at one corner lies under the limit
+proc register_cells_below {corner limit} {
+    with_output_to_variable text {
+        report_checks -path_delay max -scenes $corner -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+            -slack_max $limit -group_path_count 100000 -endpoint_path_count 1 -format full
+    }
+    set cells {}
+    foreach {line name} [regexp -all -inline -line {^\s+-?[\d.]+\s+-?[\d.]+ [v^] (\S+)/\S+ \(} $text] { dict set cells $name 1 }
+    return $cells
+}
+
+proc read_parasitics {corners spef} {
+    foreach corner $corners { read_spef -corner $corner $spef }
+}
+
 # Changed cells whose new master has another width or none, with their old master
 proc reshaped_cells {changed} {
     set db [ord::get_db]
@@ -211,10 +241,18 @@ proc recover_level {title} {
     global block corners results reports report near_limit recover_setup_margin recover_setup_guard \
         recover_hold_guard restore_setup_limit restore_hold_limit recover_port_paths
 
+    # The router's own extraction, from which the level's timing views are written. No wire moves, so it stays
+    # valid throughout.
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/recover_router.spef
+    read_parasitics $corners $results/recover_router.spef
+    read_sdc $::env(SDC_FILE)
+    set view_internal [register_setup_worst $corners]
+
     # Timing of the start database, on the parasitics of its hand-off views. Sign-off extracts as these were
     # extracted, and the router's own extraction read up to 14 ps more setup slack on the top's paths between
-    # tiles. No wire moves, so they stay valid throughout.
-    foreach corner $corners { read_spef -corner $corner $::env(RECOVER_SPEF) }
+    # tiles. The constraints are read again, since the port budgets count from the mean clock arrival on them.
+    read_parasitics $corners $::env(RECOVER_SPEF)
     read_sdc $::env(SDC_FILE)
     set before [slack_table $corners $near_limit]
     set out [open $report w]
@@ -228,7 +266,13 @@ proc recover_level {title} {
     set held {}
     foreach name [held_cells $block $recover_setup_guard $recover_hold_guard $recover_port_paths] { dict set held $name 1 }
     set start_masters [cell_masters $block]
-    swap_threshold $block $held $recover_setup_margin
+
+    # The paths between registers keep their worst slack too, and with it the minimum period of the timing view,
+    # which the level above checks
+    set internal [tcl::mathfunc::min {*}[dict values [register_setup_worst $corners]]]
+    set margin [expr {max($recover_setup_margin, $internal)}]
+    puts [format "recover: worst slack between registers %.2f ps, so every changed path keeps %.2f ps" $internal $margin]
+    swap_threshold $block $held $margin
 
     # Changes on paths near a limit, or below the start's worst slack of their corner and check, go back
     for {set round 1} {1} {incr round} {
@@ -244,6 +288,16 @@ proc recover_level {title} {
                 }
             }
         }
+        # and those between registers below the start's worst in the extraction of the timing views
+        read_parasitics $corners $results/recover_router.spef
+        dict for {corner worst} $view_internal {
+            dict for {name _} [register_cells_below $corner [expr {$worst - 0.01}]] {
+                if {[dict exists $changed $name] && [lindex [dict get $changed $name] 0] ne ""} {
+                    dict set restore $name [lindex [dict get $changed $name] 0]
+                }
+            }
+        }
+        read_parasitics $corners $::env(RECOVER_SPEF)
         puts "recover: round $round, [dict size $restore] cells go back to their masters"
         if {![dict size $restore]} break
         if {$round > 3} { error "recover: [dict size $restore] cells still near a limit after three rounds" }
