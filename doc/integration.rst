@@ -115,12 +115,17 @@ the block less densely must redo that analysis.
      - Block
      - Each tile
      - Workload
-   * - ``func``
-     - 304.2 mW, of which 298.7 mW in the eight tiles and 5.5 mW in the
-       top's own cells and wires
-     - 37.3 mW, of which 23.6 mW in its 16 SRAMs
+   * - ``func``, release 1.2
+     - 304.0 mW (303.966), of which 298.6 mW in the eight tiles and 5.4 mW
+       in the top's own cells and wires (run ``r21``)
+     - 37.3 mW (37.320), of which 23.6 mW in its 16 SRAMs (run ``r20``)
      - bench ``workload``: every core loads and stores each cycle without
        conflicts, ``clk`` at 1.176 ns and ``pclk`` at 10 ns
+   * - ``func``, releases 1.0 and 1.1
+     - 304.2 mW, of which 298.7 mW in the eight tiles and 5.5 mW in the
+       top's own cells and wires
+     - 37.3 mW (37.332), of which 23.6 mW in its 16 SRAMs
+     - the same
    * - ``shift``
      - not measured
      - not measured
@@ -318,3 +323,16 @@ length in the table above. The chain listing of the changed block is
 Software must treat ``LOCK`` as described in the interface page: a write to
 ``REGION_SIZE`` or ``MAPPING`` after ``LOCK`` is set ends with
 ``apb_pslverr`` = 1, and only a reset of the ``clk`` domain clears it.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the threshold voltage of cells with slack to spare in
+the tile and in the top, and nothing else: ports, pins, pin order, outline,
+placement, wiring, clock trees, scan chains and the LEF abstracts are those
+of release 1.1. ``make recover-views`` writes the views of both levels into
+``build/recover/views/NAME/`` under the same file names as above. A chip
+team that has integrated release 1.1 replaces the GDS, netlists, Liberty,
+SPEF and SDC files of both levels. Every worst slack of the timing views
+equals that of release 1.1, and the power table above gives the figures of
+both releases.

@@ -12,10 +12,13 @@ and testbench are unchanged.
 * ``make recover-tile`` runs ``flow/l1_tile/recover.tcl`` on the routed tile
   of release 1.0 and writes the recovered tile, its GDS and its views under
   ``build/recover/l1_tile``. The stage gives the regular threshold voltage
-  to every cell that is free to change and keeps 20 ps of setup slack, and
-  it moves no wire.
-* ``make recover-top`` writes the block of release 1.1 with the recovered
-  tile in its eight places. The top's own cells keep their masters.
+  to every cell that is free to change where its paths keep 20 ps of setup
+  slack, and it moves no wire. Registers, the clock network, the port paths
+  and the fan-in cones of every net within 20 ps of a limit keep their
+  cells.
+* ``make recover-top`` runs ``flow/l1_cluster/recover.tcl`` in the same way
+  on the changed block of release 1.1, with the recovered tile's views, and
+  writes the block under ``build/recover/l1_cluster``.
 * ``make recover-views`` writes the hand-off views of both levels under
   ``build/recover/views``.
 * ``signoff/l1_tile_recover.toml`` and ``signoff/l1_cluster_recover.toml``
@@ -23,14 +26,20 @@ and testbench are unchanged.
   start from the routed tile of release 1.0 and the changed block of release
   1.1 and keep ports, pins, pin order, outline, placement and clock tree,
   with no exception. Their goals hold every worst slack of the previous
-  release by mode and corner, leakage, and the power targets.
+  release by mode and corner, leakage, the power targets, and the size of
+  the change (no cell added, removed or moved, no net rerouted, and at most
+  the free cells of each stage given another master).
 * ``make tile top`` and ``make eco-top`` still build releases 1.0 and 1.1
   exactly, and their configurations judge them as before.
 
 ``runs/power_recovery.rst`` records the breakdown of release 1.1's power,
-the three attempts and the result. The tile changed 801 cells to RVT
-(310 of them from SLVT), and every worst slack of the tile stayed as it was
-in both modes and at all three corners in the stage's timing.
+the three attempts and the result. The tile changed 615 cells to RVT (210
+of them from SLVT) and the top 4,168 (4,037 from SLVT), and every worst
+slack of both levels, and of the flat check across them, equals that of
+release 1.1 in both modes and at all three corners. The block draws
+303.966 mW (run ``r21``), 114.982 mW outside its SRAMs against
+115.176 mW in release 1.1. The SLVT share of the block fell from 16.7% to
+14.4%, and its own leakage from 0.296 to 0.196 mW.
 
 Still open in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,11 +51,13 @@ Still open in release 1.2
   which the port budgets count, which cost up to 2.7 ps of setup at the
   tile's ports. The largest candidate is in the RTL: clock gates on the
   1,016 registers of each tile that are clocked every cycle.
-* The top's own cells were not recovered. A trial lowered the block's worst
-  setup slack at SS by 0.38 ps on a path of unchanged cells, through the
-  slews of side inputs that swapped cells drive.
 * No ``make signoff`` from a clean checkout of a release 1.2 commit has been
-  run, and neither configuration has had a release run (``--release``).
+  run. ``make recover`` from a clean clone (run ``s28``) rebuilt the
+  recovered layouts byte for byte. The block has had no release run
+  (``--release``), which its open power item would fail. The tile's
+  release run on its final layout, ``r22``, passed (30 checks).
+* The release has no commit of its own yet, and the README's status stays
+  at release 1.1 with rows for the recovery.
 
 Release 1.1
 -----------

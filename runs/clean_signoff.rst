@@ -242,3 +242,13 @@ views (``NAME.rules.txt``). From ``s22`` and ``s24``, which agree:
      - 120,801 shapes on M7 against the tracks at x = 0.208 um plus
        multiples of 0.256 um
      - 0
+
+CI wall time
+------------
+
+CI runs ``.ci/run``, which calls ``make ci``, on a clean checkout at each
+landing. The landing of commit ``a757458``, the last record of release 1.1,
+passed CI in 1,212 s (20.2 min, as the CI service reported it), and a local
+``.ci/run`` of ``3118a48`` passed in 18.2 min (``s26`` above). Release 1.2
+adds nothing to ``make ci``: it changes neither RTL nor testbench, and the
+recovery runs only under ``make signoff``.

@@ -5,10 +5,11 @@ Release 1.2 takes power out of the signed-off layouts without giving any
 margin away. ``flow/l1_tile/recover.tcl`` works on the routed tile of
 release 1.0 (``make recover-tile``) and ``flow/l1_cluster/recover.tcl`` on
 the changed block of release 1.1 with the recovered tile's views (``make
-recover-top``), both in ``build/recover``. Runs ``r1`` to ``r6``, ``r8``
-and ``r11`` to ``r13`` are trials of the tile's stage and ``c1`` to ``c6`` of
-the top's, ``p1`` is a sign-off power run of trial ``r2``, and ``r7``,
-``r9``, ``r10``, ``r14`` and ``r15`` are sign-off runs.
+recover-top``), both in ``build/recover``. Runs ``r1`` to ``r6``, ``r8``,
+``r11`` to ``r13``, ``r16`` and ``r19`` are trials of the tile's stage and
+``c1`` to ``c8`` of the top's, ``p1`` is a sign-off power run of trial
+``r2``, and ``r7``, ``r9``, ``r10``, ``r14``, ``r15``, ``r17``, ``r18``,
+``r20`` to ``r22`` are sign-off runs.
 
 Where the power is
 ------------------
@@ -179,9 +180,10 @@ Every trial starts from the routed tile of release 1.0 and holds the same
 cells: registers, clock gates, SRAMs, every cell on a clock net, every cell
 on a net of a port path (the port paths also count across the hierarchy,
 where the stage cannot time them), and every cell on a net whose setup or
-hold slack at any corner lies within 20 ps. The stage's own timing, read
-from the router's extraction, is the table below. Sign-off's extraction
-gives other values, such as 4.7 ps for the worst SS setup of release 1.0.
+hold slack at any corner lies within 20 ps. The table gives the stage's own
+timing, on the router's extraction up to ``r13`` and on the parasitics of
+the hand-off views from ``r16`` on. Sign-off reads 4.7 ps for the worst SS
+setup of release 1.0.
 
 .. list-table:: Stage timing of the tile (ps) and endpoints within 10 ps of their limit
    :header-rows: 1
@@ -274,6 +276,22 @@ gives other values, such as 4.7 ps for the worst SS setup of release 1.0.
      - 16.25
      - 7.28
      - 67, 15
+   * - start on the hand-off parasitics
+     - routed tile of release 1.0, timed as sign-off extracts
+     - 2.78
+     - 26.87
+     - 42.96
+     - 17.22
+     - 7.93
+     - 61, 19
+   * - ``r16``
+     - ``r13`` timed on the hand-off parasitics: 806 of 821 free cells to RVT (314 from SLVT, 492 from LVT)
+     - 2.78
+     - 26.87
+     - 42.96
+     - 17.22
+     - 7.93
+     - 61, 19
 
 Attempt one was sizing (``r1`` to ``r3``). Sign-off's power run ``p1`` on
 the layout of ``r2`` gave 37.175 mW for the tile, 0.157 mW less, before
@@ -338,8 +356,8 @@ and the port cones, traced along timed arcs only, had left them out.
 too, restoring what falls below the start's worst slack there. It gives
 1,660 cells RVT, and every worst slack of both modes stays as at the start.
 
-Attempt three needed four more corrections before it held every slack.
-Trials ``c1`` to ``c6`` apply it to the top's own cells with the recovered
+Attempt three needed six more corrections before it held every slack.
+Trials ``c1`` to ``c8`` apply it to the top's own cells with the recovered
 tile's views.
 
 * ``c1``: 7,825 of 11,106 free cells took RVT and 26 went back, but the
@@ -372,9 +390,129 @@ tile's views.
   followed the top's timing (the request span fell from 71.7 to 20.5 ps in
   ``c5``, as the 20 ps margin allows). It changes 4,341 of 5,401 free cells
   (4,207 from SLVT), with every worst slack of the start at all three
-  corners.
+  corners. The tile of ``r13`` signed off in ``r14`` with every goal.
+* Sign-off of the block of ``c6``, run ``r15``, found the worst setup slack
+  at SS 1.2 ps lower than in release 1.1 (5.985 against 7.217 ps), on a
+  path from one tile's ``tgt_req_ready`` through the crossbar back to its
+  ``tgt_req_wdata[31]``. The stages had timed on the router's own
+  extraction, which read that path above 20 ps, and the block's worst at
+  15.36 ps where sign-off reads 7.22. ``r16`` and ``c7`` time on the
+  parasitics of the start's hand-off views instead, which are extracted as
+  sign-off extracts and stay valid since no wire moves. The stages' worst
+  slacks then lie within 0.4 ps of sign-off's (SS setup 7.42 ps at the
+  block, FF hold 7.47 against 7.46). The tile changes 806 of 821 free
+  cells (314 from SLVT) and the top 4,333 of 5,372 (4,200 from SLVT), and
+  no worst slack of either stage moves. The tile signed off in ``r17``.
+* Sign-off of that block, run ``r18``, failed the minimum period of the
+  tiles' clock pins at SS by 4.4 ps. The tile's timing view states a
+  minimum period from its paths between registers, on the router's own
+  extraction, from which the views are written: 1085.6 ps in release 1.0,
+  1180.4 ps for ``r16``. Paths that kept 20 ps on the hand-off parasitics
+  had lost it there. ``r19`` and ``c8`` keep the worst slack between
+  registers of the start on both extractions: a change goes only where its
+  paths keep that slack on the hand-off parasitics (104.8 ps in the tile),
+  and a round restores what falls below the start on the router's
+  extraction (102 cells). The views then state the
+  minimum periods of release 1.0 at all three corners. The tile changes
+  615 cells (210 from SLVT) and the top 4,168 of 5,372 (4,037 from SLVT,
+  165 restored on the router's extraction), and no worst slack of either
+  stage moves.
 
 Result
 ------
 
-RESULT_TEXT
+The recovered tile (``r19``) and block (``c8``) were signed off in runs
+``r20`` and ``r21`` with ``--record``. Power at TT on the bench
+``workload``, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - Tile, total
+     - 37.332
+     - 37.320
+     - -0.012
+   * - Tile, outside its SRAMs
+     - 13.709
+     - 13.697
+     - -0.012
+   * - Tile, leakage
+     - 2.129
+     - 2.126
+     - -0.003
+   * - Top's own cells
+     - 5.505
+     - 5.405
+     - -0.100
+   * - Top's own cells, leakage
+     - 0.296
+     - 0.196
+     - -0.100
+   * - Block, total (``power_mw``)
+     - 304.160
+     - 303.966
+     - -0.194
+   * - Block, outside the SRAMs
+     - 115.176
+     - 114.982
+     - -0.194
+
+.. code-block:: text
+
+   r20: SIGNOFF PASS l1_tile_recover: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   r21: OPEN  goals        23 of 25 items passed
+          fail power_mw: 303.97 (at most 292.7) [open: power target missed after three attempts ...]
+          fail logic_power_mw: 114.98 (at most 103.66) [open: ...]
+   r21: SIGNOFF OPEN l1_cluster_recover (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+   r22: SIGNOFF PASS l1_tile_recover: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The target, at most 103.66 mW outside the SRAMs and 292.7 mW in all, is
+missed by far, and stands in ``signoff/pending``. In the tile the swapped
+cells drew little: the 615 cells of ``r19`` saved 0.012 mW, against
+0.016 mW for the 806 of ``r16``, 0.063 mW for the 2,293 of ``r6`` and
+0.157 mW for the sizing of ``r2``, and
+the power that could move (clock tree, registers, the wires' switching)
+stayed where the margins fix it. At the top, where the workload leaves the
+crossbar idle, the swaps took a third of the leakage.
+
+Every other target holds. Every worst slack of both levels equals that of
+release 1.1 in both modes and at all three corners, in sign-off (goals of
+``r20`` and ``r21``) and in the flat check across both levels
+(``make recover-checks``: func SS setup 8.0 ps and hold 26.9, FF setup
+255.3 and hold 7.3; shift SS 614.8 and 9.7, FF 818.4 and 6.1, as in
+release 1.1). The stages' count of endpoints within 10 ps of their limit is
+unchanged: 61 at SS setup and 19 at FF hold in the tile, 1 and 31 in the
+top. Insertion delay and skew are those of release 1.1 (583.2 and 64.4 ps
+at SS). The SLVT share fell in both levels: the tile from 13.7% to 12.9%,
+the top's own cells from 39.4% to 25.4%, the block from 16.7% to 14.4%
+(``make vt-mix``). The block's grid drop with fill is 1.47%
+(``make recover-grid-drop``; 1.85% in release 1.1). That analysis draws the
+tiles at a fixed power and the top's cells at an input activity of 0.2, so
+only the top's swapped cells can have lowered it, and the rules, the abstract, scan shift and the proofs
+of both netlists pass (``recover-check-rules``, ``recover-check-abstract``,
+``recover-checks``, ``recover-equiv``). The hand-off constraints of both
+levels in plain OpenSTA lie within 2 ps of sign-off's runs ``r20`` and
+``r21`` in all 16 cases (``make recover-check-handoff``; the largest
+difference is 1.48 ps, the block's functional setup at FF).
+
+Run ``s28`` rebuilt the layouts from a clean clone of commit ``454f715``
+with ``make recover`` in 10.4 min: synthesis and layout of release 1.0, the
+change of release 1.1, both recovery stages and the tile's views. The
+recovered tile's and block's DEF files and netlists, the tile's LEF and its
+slow view came out byte for byte as in ``r19`` and ``c8``. No ``make
+signoff`` of a clean clone of a release 1.2 commit has run yet, and the
+block has had no release run (``--release``), which its open power item
+would fail. The tile's release run on the layout of ``r19``, ``r22``,
+passed with 30 checks.
+
+``doc/l1_tile_recovered.png`` shows the tile with its changed cells in
+yellow. No cell moved. They lie mostly in the right half, in the band
+between the SRAM rows and along the right and bottom edges; most of the
+logic elsewhere is on port paths or in the cones of paths near a limit.
+
+.. image:: ../doc/l1_tile_recovered.png
+   :width: 600

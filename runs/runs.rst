@@ -732,8 +732,8 @@ Records with the reports, diagnosis and fix are beside this file.
      -
      - ``power_recovery.rst``
    * - ``r14``
-     - sign-off of the tile of ``r13`` (``--record``)
-     - RESULT_R14
+     - sign-off of the tile of ``r13`` (``--record``); its ``--release`` run passed too (30 checks)
+     - PASS (29 checks), 37.316 mW; superseded by ``r17``
      - 4.7
      - 0
      - 9.0
@@ -743,7 +743,87 @@ Records with the reports, diagnosis and fix are beside this file.
      - ``power_recovery.rst``
    * - ``r15``
      - sign-off of the block of ``c6`` with the tile of ``r13`` (``--record``)
-     - RESULT_R15
+     - FAIL in goals: SS setup 5.985 ps against 7.217, and the power targets (303.93 mW)
+     - 6.0
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``power_recovery.rst``
+   * - ``r16``, ``c7``
+     - both stages timed on the start's hand-off parasitics
+     - tile 806 of 821 free cells, top 4,333 of 5,372; every worst slack of both stages as at the start
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r17``
+     - sign-off of the tile of ``r16`` (``--record``)
+     - PASS (29 checks), every goal; 37.316 mW; superseded by ``r20``
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,714
+     - ``power_recovery.rst``
+   * - ``r18``
+     - sign-off of the block of ``c7`` with the tile of ``r16`` (``--record``; a first start beside ``r17`` found no tile report and was stopped)
+     - FAIL: minimum period of the tiles' clock pins at SS -4.4 ps (the tile view's 1180.4 ps), and the power targets
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``power_recovery.rst``
+   * - ``r19``, ``c8``
+     - both stages keep the worst slack between registers on the hand-off and the router's parasitics
+     - tile 615 changed (717 swapped, 102 restored), top 4,168 (4,333 swapped, 165 restored); every worst slack of both stages as at the start; the tile views state the minimum periods of release 1.0
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``power_recovery.rst``
+   * - ``r20``
+     - sign-off of the tile of ``r19`` (``--record``)
+     - PASS (29 checks), every goal; 37.320 mW; the minimum period of release 1.0 at every corner
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,714
+     - ``power_recovery.rst``
+   * - ``r21``
+     - sign-off of the block of ``c8`` with the tile of ``r19`` (``--record``)
+     - OPEN: every check passes but the two power goals, which stand in ``signoff/pending``; 303.966 mW, 114.982 outside the SRAMs
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``power_recovery.rst``
+   * - ``r22``
+     - ``--release`` run of the tile of ``r19``
+     - release, PASS (30 checks)
+     - 4.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 3,714
+     - ``power_recovery.rst``
+   * - ``s28``
+     - ``make recover`` from a clean clone of commit ``454f715``, 10.4 min
+     - recovered DEF files, netlists, the tile's LEF and slow view identical to ``r19`` and ``c8``
      -
      -
      -

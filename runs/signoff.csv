@@ -52,11 +52,11 @@ l1_cluster_recover,die_area_um2,169822
 l1_cluster_recover,excepted_endpoints,84
 l1_cluster_recover,exceptions,16
 l1_cluster_recover,hold_slack_ns,0.007458
-l1_cluster_recover,logic_power_mw,114.947
+l1_cluster_recover,logic_power_mw,114.982
 l1_cluster_recover,max_delays_ns,3
 l1_cluster_recover,period_ns,1.176
-l1_cluster_recover,power_mw,303.931
-l1_cluster_recover,setup_slack_ns,0.005985
+l1_cluster_recover,power_mw,303.966
+l1_cluster_recover,setup_slack_ns,0.007217
 l1_cluster_recover,synth_cells,10003
 l1_cluster_recover,timed_endpoints,24716
 l1_cluster_recover,wire_length_um,738272
@@ -92,9 +92,9 @@ l1_tile_recover,die_area_um2,18459
 l1_tile_recover,excepted_endpoints,0
 l1_tile_recover,exceptions,4
 l1_tile_recover,hold_slack_ns,0.00904
-l1_tile_recover,logic_power_mw,13.6934
+l1_tile_recover,logic_power_mw,13.6973
 l1_tile_recover,period_ns,1.176
-l1_tile_recover,power_mw,37.3161
+l1_tile_recover,power_mw,37.32
 l1_tile_recover,setup_slack_ns,0.004664
 l1_tile_recover,synth_cells,18786
 l1_tile_recover,timed_endpoints,16542

@@ -12,13 +12,13 @@ block, and is closed under the product's manufacturability rules.
 
 ![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
-**Release 1.2, power recovery, is in progress.** `make recover-tile` gives
-the routed tile of release 1.0 the regular threshold voltage on 801 cells
-that have slack to spare, without moving a wire, and `make recover-top`
-places the recovered tile in the block of release 1.1. The recovery keeps
-every worst slack of the tile in both modes and at all three corners, but
-the power target of 10% less outside the SRAMs is missed and stands in
-`signoff/pending`. `runs/power_recovery.rst` gives the breakdown of the
+**Release 1.2, power recovery, is in progress.** `make recover-tile` and
+`make recover-top` give the regular threshold voltage to cells with slack
+to spare, without moving a wire: 615 in the routed tile of release 1.0 and
+4,168 in the top of the changed block of release 1.1. Every worst slack of
+both levels stays as it was, in both modes and at all three corners, but
+the power target of 10% less outside the SRAMs is missed by far and stands
+in `signoff/pending`. `runs/power_recovery.rst` gives the breakdown of the
 block's power, the three attempts and what limits them. The table below is
 that of release 1.1, with a row for the recovery.
 
@@ -77,7 +77,9 @@ run, and `runs/signoff.csv` holds the recorded sign-off figures.
 | SLVT share | <= 28% of cells | 16.7% of the block (tile 13.7%, top's own 39.4%) | `make vt-mix` on the changed block |
 | Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.37%; block 0.81% (VSS) and 0.63% (VDD) with every tile at its run's 37.3 mW (*estimate*: SRAM current); grid of the routed block with fill 1.85%, as in release 1.0 (1.13% before routing) | sign-off; `make eco-grid-drop`, `make top-grid-drop` |
 | Power at TT, functional workload | none | block 304.2 mW, tile 37.3 mW (*estimate*: SRAM share) | sign-off (`power`) |
-| Power outside the SRAMs (release 1.2) | 10% below release 1.1's 115.2 mW | not met: see `runs/power_recovery.rst` (runs `r9`, `r10`) | sign-off (`power`, `goals`) |
+| Power outside the SRAMs (release 1.2) | at most 103.66 mW, 10% below release 1.1's 115.18 mW | not met: 114.982 mW (block 303.966 mW, tile 37.320 mW) | sign-off (`power`, `goals`), runs `r20`, `r21` |
+| Worst slacks (release 1.2) | none lower than in release 1.1 | equal at both levels, in both modes and at SS, TT and FF, and in the flat check | sign-off (`goals`), `make recover-checks` |
+| SLVT share and leakage (release 1.2) | no higher than in release 1.1 | block 14.4% (tile 12.9%, top's own 25.4%); leakage tile 2.126 mW, top 0.196 mW (release 1.1: 2.129 and 0.296) | `make vt-mix`, sign-off (`goals`) |
 | Design rules; manufacturability rules | 0 violations | 0 at both levels, 258 deck rules on the windows that sign-off draws (40 of 196 at the tile, 348 of 1,740 at the block; *estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make eco-check-rules`, `make check-rules` |
 | Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked; the abstract is that of release 1.0 | `make eco-check-abstract` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | block: 8 of 8 worst slacks (both modes, SS and FF); release 1.0: 16 of 16 (both levels), on the layouts of run `s24` re-timed with the current hand-off SDC | `make eco-check-handoff`, `make check-handoff` |
