@@ -53,7 +53,8 @@ Still open in release 1.2
   1,016 registers of each tile that are clocked every cycle.
 * No ``make signoff`` from a clean checkout of a release 1.2 commit has been
   run. ``make recover`` from a clean clone (run ``s28``) rebuilt the
-  recovered layouts byte for byte. The block has had no release run
+  recovered layouts byte for byte, and the sign-off of both recovered
+  levels in that clone (``s29``) gave the figures of ``r20`` and ``r21``. The block has had no release run
   (``--release``), which its open power item would fail. The tile's
   release run on its final layout, ``r22``, passed (30 checks).
 * The release has no commit of its own yet, and the README's status stays

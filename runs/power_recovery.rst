@@ -9,7 +9,8 @@ recover-top``), both in ``build/recover``. Runs ``r1`` to ``r6``, ``r8``,
 ``r11`` to ``r13``, ``r16`` and ``r19`` are trials of the tile's stage and
 ``c1`` to ``c8`` of the top's, ``p1`` is a sign-off power run of trial
 ``r2``, and ``r7``, ``r9``, ``r10``, ``r14``, ``r15``, ``r17``, ``r18``,
-``r20`` to ``r22`` are sign-off runs.
+``r20`` to ``r22`` are sign-off runs. ``s28`` and ``s29`` ran in a clean
+clone.
 
 Where the power is
 ------------------
@@ -503,10 +504,15 @@ Run ``s28`` rebuilt the layouts from a clean clone of commit ``454f715``
 with ``make recover`` in 10.4 min: synthesis and layout of release 1.0, the
 change of release 1.1, both recovery stages and the tile's views. The
 recovered tile's and block's DEF files and netlists, the tile's LEF and its
-slow view came out byte for byte as in ``r19`` and ``c8``. No ``make
-signoff`` of a clean clone of a release 1.2 commit has run yet, and the
-block has had no release run (``--release``), which its open power item
-would fail. The tile's release run on the layout of ``r19``, ``r22``,
+slow view came out byte for byte as in ``r19`` and ``c8``. In the same
+clone, run ``s29`` wrote the views of both levels (``make recover-views``)
+and signed both off, in 41.0 min: the tile SIGNOFF PASS (29 checks, the
+recorded figures 22 of 22 within 2%), the block SIGNOFF OPEN with every
+check passed but the two power goals (303.97 mW, 114.98 mW outside the
+SRAMs, as in ``r21``). No ``make signoff`` of a clean clone of a release
+1.2 commit has run yet, which would also sign off releases 1.0 and 1.1 and
+run every own check, and the block has had no release run
+(``--release``), which its open power item would fail. The tile's release run on the layout of ``r19``, ``r22``,
 passed with 30 checks.
 
 ``doc/l1_tile_recovered.png`` shows the tile with its changed cells in

@@ -831,3 +831,13 @@ Records with the reports, diagnosis and fix are beside this file.
      -
      -
      - ``power_recovery.rst``
+   * - ``s29``
+     - in the clone of ``s28``: ``make recover-views``, then sign-off of both recovered levels, 41.0 min
+     - tile PASS (29 checks); block OPEN, every check passed but the two power goals; figures as in ``r20`` and ``r21``
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``power_recovery.rst``
