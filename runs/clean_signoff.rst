@@ -249,6 +249,9 @@ CI wall time
 CI runs ``.ci/run``, which calls ``make ci``, on a clean checkout at each
 landing. The landing of commit ``a757458``, the last record of release 1.1,
 passed CI in 1,212 s (20.2 min, as the CI service reported it), and a local
-``.ci/run`` of ``3118a48`` passed in 18.2 min (``s26`` above). Release 1.2
-adds nothing to ``make ci``: it changes neither RTL nor testbench, and the
-recovery runs only under ``make signoff``.
+``.ci/run`` of ``3118a48`` passed in 18.2 min (``s26`` above). The landing
+that ended at commit ``6038e3a``, which brought release 1.2's recovery, its
+sign-off configurations and its records, passed CI in 883 s (14.7 min, as the CI
+service reported it). Release 1.2 adds nothing to ``make ci``: it changes
+neither RTL nor testbench, and the recovery runs only under ``make
+signoff``.
