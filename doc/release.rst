@@ -41,24 +41,82 @@ release 1.1 in both modes and at all three corners. The block draws
 115.176 mW in release 1.1. The SLVT share of the block fell from 16.7% to
 14.4%, and its own leakage from 0.296 to 0.196 mW.
 
+Results of the recovered levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on the recovered layouts in runs ``r20`` (tile) and ``r21``
+(block) and by ``make recover-checks`` and the other ``recover-*`` targets,
+against release 1.1 (runs ``s26`` and ``e1``; the tile of release 1.1 is
+that of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Block power at TT, bench ``workload`` (sign-off)
+     - 304.160 mW
+     - 303.966 mW
+   * - Power outside the SRAMs (target at most 103.66 mW)
+     - 115.176 mW
+     - 114.982 mW, not met
+   * - Tile power, and outside its SRAMs
+     - 37.332 mW, 13.709 mW
+     - 37.320 mW, 13.697 mW
+   * - Leakage of the tile and of the top's own cells
+     - 2.129 mW, 0.296 mW
+     - 2.126 mW, 0.196 mW
+   * - SLVT share of the block, tile and top's own cells
+     - 16.7%, 13.7%, 39.4%
+     - 14.4%, 12.9%, 25.4%
+   * - Worst setup slack, SS: tile, block, flat
+     - +4.7, +7.2, +8.0 ps
+     - +4.7, +7.2, +8.0 ps
+   * - Worst hold slack, FF: tile, block, flat
+     - +9.0, +7.5, +6.1 ps
+     - +9.0, +7.5, +6.1 ps
+   * - Endpoints within 10 ps, SS setup and FF hold: tile, top
+     - 61 and 19, 1 and 31
+     - 61 and 19, 1 and 31
+   * - Latest clock arrival and skew, SS (limits 590 and 100 ps)
+     - 583.2 ps and 64.4 ps
+     - 583.2 ps and 64.4 ps
+   * - Static drop at sign-off: tile, block; grid drop with fill
+     - 0.37%, 0.81%; 1.85%
+     - 0.37%, 0.81%; 1.47%
+   * - Design rule violations, violations of the three rules
+     - 0 and 0
+     - 0 and 0
+   * - Hand-off SDC against sign-off
+     - 8 of 8 within 2 ps (block)
+     - 16 of 16 within 2 ps (both levels)
+   * - Cells changed
+     - 115 added, 70 removed (block)
+     - 615 resized in the tile, 4,168 in the top; none added, removed or
+       moved
+
 Still open in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The power target is missed (``signoff/pending``). The block's power
-  outside the SRAMs must fall by 10%, and the recovery takes only what the
-  margins allow without moving a wire. Sizing moves pins and so reroutes,
-  and a rerouted wire or a changed clock leaf moves the clock arrival from
-  which the port budgets count, which cost up to 2.7 ps of setup at the
-  tile's ports. The largest candidate is in the RTL: clock gates on the
-  1,016 registers of each tile that are clocked every cycle.
-* No ``make signoff`` from a clean checkout of a release 1.2 commit has been
-  run. ``make recover`` from a clean clone (run ``s28``) rebuilt the
-  recovered layouts byte for byte, and the sign-off of both recovered
-  levels in that clone (``s29``) gave the figures of ``r20`` and ``r21``. The block has had no release run
-  (``--release``), which its open power item would fail. The tile's
-  release run on its final layout, ``r22``, passed (30 checks).
-* The release has no commit of its own yet, and the README's status stays
-  at release 1.1 with rows for the recovery.
+* The power target is missed and stands in ``signoff/pending``, with the
+  best figure of run ``r21``: 114.982 mW outside the SRAMs against at most
+  103.66 mW, and 303.966 mW in all against at most 292.7 mW. The block's
+  power outside the SRAMs must fall by 10%, and the recovery takes only
+  what the margins allow without moving a wire. Sizing moves pins and so
+  reroutes, and a rerouted wire or a changed clock leaf moves the clock
+  arrival from which the port budgets count, which cost up to 2.7 ps of
+  setup at the tile's ports. The largest candidate is in the RTL, for a
+  later release: clock gates on the 1,016 registers of each tile that are
+  clocked every cycle, up to about 1 mW a tile by the estimate in
+  ``runs/power_recovery.rst``.
+* The recovered block therefore ends SIGNOFF OPEN, not PASS, and its
+  release run (``--release``), which admits nothing open, cannot pass. The
+  recovered tile's release run ``r22`` passed (30 checks).
+* Everything listed for releases 1.1 and 1.0 below still holds for the
+  recovered levels. Sign-off's rule deck ran on the same drawn sample of
+  windows in ``r20`` and ``r21`` (40 of the tile's 196, 348 of the block's
+  1,740); the others were not run.
 
 Release 1.1
 -----------
