@@ -111,12 +111,18 @@ Still open in release 1.2
   clocked every cycle, up to about 1 mW a tile by the estimate in
   ``runs/power_recovery.rst``.
 * The recovered block therefore ends SIGNOFF OPEN, not PASS, and its
-  release run (``--release``), which admits nothing open, cannot pass. The
-  recovered tile's release run ``r22`` passed (30 checks).
+  release run (``--release``), which admits nothing open, cannot pass: run
+  ``r23`` failed on the two power goals alone, with 30 checks passing. The recovered tile's release run ``r22`` passed (30
+  checks).
+* Release 1.2 is commit ``b5080f4``. A ``make signoff`` from a clean
+  checkout of it, run ``s30``, took 326.0 min with no level and no check failing: the recovered block OPEN on its two power goals only, every other level PASS, every own check passing and every recorded figure as in ``r20`` and ``r21``
+  (``runs/clean_signoff.rst``).
 * Everything listed for releases 1.1 and 1.0 below still holds for the
   recovered levels. Sign-off's rule deck ran on the same drawn sample of
   windows in ``r20`` and ``r21`` (40 of the tile's 196, 348 of the block's
-  1,740); the others were not run.
+  1,740), and on three other draws on the GDS files of ``s30`` (two more of
+  40 in the tile, one more of 348 in the block), all without violation;
+  the other windows were not run.
 
 Release 1.1
 -----------

@@ -243,6 +243,99 @@ views (``NAME.rules.txt``). From ``s22`` and ``s24``, which agree:
        multiples of 0.256 um
      - 0
 
+``s30`` and ``r23``: release 1.2
+--------------------------------
+
+Commit ``b5080f4``, the release commit of 1.2: release 1.1 with the power
+recovery of both levels, their sign-off configurations and the records of
+its runs. ``make signoff`` from a clean clone, on a machine
+with a new, empty cache, took 326.0 min (19,558 s). Of that, the builds of release
+1.0, the change of 1.1 and the recovery of 1.2, with their views, took 43
+min; the rest is the sign-off command on five configurations and the own
+checks. Three sign-off runs with ``--only drc`` on other draws of windows
+(below) and the release run ``r23`` ran beside it, so its sign-off runs
+took longer than alone. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l1_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS l1_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS l1_tile_recover: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   OPEN  goals        23 of 25 items passed
+   SIGNOFF OPEN l1_cluster_recover (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, faults
+   flat-timing   PASS  PASS: no negative slack in any mode or corner
+   clock-levels  PASS  PASS: latency and skew within target at SS and FF
+   scan-shift    PASS  PASS: every chain of both levels shifts the pattern at its listed length
+   check_abstract: PASS, 9898 rectangles read, 2237 reserved M7 tracks checked, VDD and VSS pinned on M8 and M9
+   PASS: 0 of 16 slacks differ from sign-off by more than 2.0 ps or could not be read
+   signoff: no level and no check failed
+
+The own-check lines shown are those of the recovered block; the block of
+1.0 and the changed block printed the same PASS lines (the changed block's
+hand-off check reads 8 slacks). The proofs of the changed and the recovered
+netlists against their RTL (``make eco-equiv``, ``make recover-equiv``)
+passed. The recovered block is OPEN on its two power goals only, as in ``r21``:
+every check passed but ``goals``, and ``signoff/pending`` lists the two
+items. Every figure that ``runs/signoff.csv`` holds for the five
+configurations came out equal at its recorded precision (tile 19, block of
+1.0 20, changed block 20, recovered tile 20, recovered block 21 figures), so
+the clean checkout rebuilds the layouts of releases 1.0, 1.1 and 1.2 to the
+same sign-off results. The DEF files and netlists of the builds of ``r20``
+and ``r21`` were not kept, so byte identity with them was not checked here;
+their digests from this run, as the sign-off reports list them, are for the
+next rebuild to compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits
+   * - ``build/l1_tile/final.def``
+     - ``0fc6b20d8cea7412``
+   * - ``build/l1_tile/synth.v``
+     - ``c95c4ed1a2d5e429``
+   * - ``build/l1_cluster/final.def``
+     - ``a2d777be37f9ebc5``
+   * - ``build/eco/l1_cluster/final.def``
+     - ``6dc1fc8151cdafe9``
+   * - ``build/recover/l1_tile/final.def``
+     - ``5c013dc8541d3e96``
+   * - ``build/recover/l1_cluster/final.def``
+     - ``5fe6f2e05849ca17``
+
+``r23`` ran the sign-off command with ``--release`` on the recovered block
+of ``s30``, in the project folder so that ``lock`` compared the locked
+files:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   FAIL  goals        23 of 25 items passed
+           fail power_mw: 303.97 (at most 292.7) [open: power target missed after three attempts ...]
+           fail logic_power_mw: 114.98 (at most 103.66) [open: as power_mw ...]
+   SIGNOFF FAIL l1_cluster_recover (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+It took 84.3 min (5,056 s), beside the sign-off runs of ``s30``. Under the
+release bars the two open power goals fail the run, as they must; every
+other check passed with the figures of ``r21``, and the ``record`` check
+found its 23 items within bounds.
+
+The recovered tile's release run is ``r22``, which passed (30 checks).
+
+Further draws of the rule deck's windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sign-off run checks a drawn sample of windows with the rule deck. On
+the recovered GDS files of ``s30``, ``signoff run --only drc --seed N`` drew
+others: seeds 2 and 3 on the recovered tile (40 windows each) and seed 2 on
+the recovered block (348 windows). All three passed with no violation,
+beside the markers of the rules that stock blocks break too, which sign-off
+does not judge (9,173 in the tile, 139,634 in the block). By the centre of
+each window's shapes on a grid of 14 by 14, the tile's default draw and
+these two cover 86 of its 196 windows; the block's two draws were not
+compared. The other windows were not run.
+
 CI wall time
 ------------
 

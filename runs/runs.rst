@@ -841,3 +841,23 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,647
      - ``power_recovery.rst``
+   * - ``s30``
+     - ``make signoff`` from a clean checkout of commit ``b5080f4`` (release 1.2), 326.0 min (19,558 s)
+     - sign-off: PASS for the tile, the block of 1.0, the changed block and the recovered tile (28, 29, 31 and 29 checks); recovered block OPEN on its two power goals only; every own check of the three blocks passes, the proofs of the changed and recovered netlists among them; every recorded figure as in ``s26``, ``r20`` and ``r21``
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``clean_signoff.rst``
+   * - ``r23``
+     - ``--release`` run of the recovered block of ``s30``
+     - release, FAIL on the two open power goals only (30 checks passed, ``lock`` among them), 84.3 min
+     - 7.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 3,647
+     - ``clean_signoff.rst``

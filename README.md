@@ -32,6 +32,9 @@ run cannot pass while it is open. The largest candidate lies in the RTL,
 for a later release: clock gates on the 1,016 registers of each tile that
 are clocked every cycle. `doc/release.rst` lists what release 1.2 changed
 and what stays open.
+Release 1.2 is commit `b5080f4`. A `make signoff` from a clean checkout
+of it, run `s30`, took 326.0 min and ended with no level and no check failing: SIGNOFF PASS for the tile, the block of 1.0, the changed block and the recovered tile, the recovered block OPEN on its two power goals only, every figure as in `r20` and `r21`; the recovered
+block's release run `r23` failed on the two open power goals alone (`runs/clean_signoff.rst`).
 
 Release 1.1 adds the `LOCK` register to the APB
 block (`doc/interface.rst`, Register lock). It was made as a late functional
