@@ -136,3 +136,64 @@ the outcome (Reset in the interface page).
        applied.
      - ``reset_clk``: a sweep of 336 short ``clk`` resets over every phase
        of the handshake, checking each outcome against the interface page
+
+Release 1.3 clock gating
+------------------------
+
+The clock gating of release 1.3 (Clock gating of release 1.3, in the plan)
+was reviewed before the RTL was changed, from the requirements, the plan
+and the interface page alone. The review worked a gated register that
+loads in the cycle its enable rises, a reset in mid-traffic and the first
+access after it, scan shift through the new gates, the arbiters' pointers
+with and without requests, the port outputs behind new gates, each
+enable's timing, and the power figures. Function held in every case; the
+faults below concern timing, the estimates and the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Cores 2 and 5 of a tile both want bank 7, and core 2 has a new
+       request accepted at the same edge. The spare gate's enable
+       ``head_valid_q & !out_ready`` waits for bank 7's grant, which is
+       computed in the cycle that sets the clock period, while the gate's
+       edge leads its 57 registers by the gate and a leaf. A late enable
+       leaves the spare with an old request. The first return stage (on
+       ``granted``) and the merge registers (on ``access_merge``) had the
+       same kind of enable.
+     - medium
+     - No enable passes through an arbiter. The spare gate opens unless
+       the head's request is alone on a free bank (``out_sure``), the merge
+       gate on a sub-word store among the bank's requests
+       (``merge_offered``), the first return stage on the requester's
+       request (``offered``). All come from registers through the bank
+       decode.
+     - Sign-off setup of the new tile at SS, which times every gate
+       enable; ``contention``, ``subword`` and the random runs
+   * - The plan's power rows did not follow from a stated basis: at 1.0 uW
+       a register, the merge row could not reach 0.68 mW, and the output
+       row's 0.26 looked like the change of duty. The 1 mW of the leaves
+       was measured at full activity, and the target was given as a
+       saving from release 1.2 without its reference.
+     - medium
+     - Each row now states its basis, the registers' measured power in the
+       release 1.1 run times the share of their clocked cycles that the
+       gate removes. The leaves and the tree below closed gates have their
+       own estimate, and the target is stated against release 1.1.
+     - Sign-off power of the new tile and block at the bench ``workload``
+       (goals ``logic_power_mw`` and ``power_mw``)
+   * - Leaves of about 15 sinks cannot serve gates with 32 to 80
+       registers without a level of leaves below the gate, against the
+       plan's "little or no buffering below its gate", and leaf nets route
+       below M4, so estimating every clock wire on M5 understates them.
+     - low
+     - The plan says which gates drive their registers directly and which
+       through one leaf level, and that leaf delay is judged on extracted
+       wires after routing, with the tile's latest arrival held near
+       release 1.0's 251 ps.
+     - Tree report of the new tile's clock stage and routed timing;
+       sign-off's insertion delay and skew across the block

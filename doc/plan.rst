@@ -281,6 +281,194 @@ tied low; the flow swaps the flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after the first global
 placement.
 
+Clock gating of release 1.3
+---------------------------
+
+Release 1.3 takes the tile's clock power where the workload leaves it
+unused. The breakdown of release 1.1 (power recovery record) finds 1,928 of
+a tile's 3,574 registers clocked in every cycle of the bench ``workload``:
+1,016 on the free clock and 912 behind the core ports' data gates, which the
+workload holds open in 94% of cycles. Each such register draws about
+1.0 uW from its clock pin alone, and 1.5 uW when its data toggles as well.
+A new gate goes where the registers behind it hold no needed data in most
+cycles of that workload, or where a shared gate opens for data that only
+some of its registers need. The saving of each row below is the power that
+the release 1.1 run measured in those registers (internal power and the
+switching of their outputs), times the share of their clocked cycles that
+the gate removes.
+
+Every new gate is an ``l1_clock_gate``, placed in the tile's RTL next to
+the registers it serves. As for the gates of release 1.0, its test enable
+is ``scan_en`` and its enable is forced on while the tile's local reset is
+active. No gated register changes its value in a cycle in which the
+original design reads it, and every port keeps its cycle-by-cycle values
+whenever its valid is high. Port data outputs behind a new gate follow
+their registers exactly, as below.
+
+.. list-table:: New clock gates of each tile (workload duty and saving are estimates from the release 1.1 breakdown, TT, bench ``workload``)
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Gates
+     - Enable
+     - Open in the workload
+     - Saving (mW a tile)
+   * - Bank merge registers (row, byte enables and data of a sub-word store)
+     - 704
+     - 16
+     - ``merge_offered``, a sub-word store among the bank's requests
+     - 0% (no sub-word stores), was 55% on the bank clock
+     - 0.68
+   * - Bank output registers
+     - 512
+     - 16
+     - ``load_pending_q``
+     - 29%, was 55%
+     - 0.26
+   * - Core port spare entries
+     - 456
+     - 8
+     - ``head_valid_q & !out_sure``, unless the head is alone on its bank
+     - under 1%, was 94% with the head
+     - 0.65
+   * - ``tgt`` spare entry
+     - 61
+     - 1
+     - as the core ports
+     - 0%, was free
+     - 0.06
+   * - Remote response buffer order, valid and waiting bits
+     - 80
+     - 1
+     - ``write_valid | (|dequeue)``
+     - 0%, was free
+     - 0.08
+   * - Response return stages, first stage (bank, ID, load)
+     - 89
+     - 9
+     - ``offered``, the requester's request to the banks
+     - 94% for the cores, 0% for ``tgt``
+     - 0.02
+   * - Response return stages, second stage
+     - 89
+     - 9
+     - ``p1_valid_q``
+     - 94% for the cores, 0% for ``tgt``
+     - 0.02
+   * - Core response data and ID
+     - 288
+     - 8
+     - ``take_local | delivered | rsp_valid_q``
+     - 94%
+     - 0.00
+   * - ``tgt`` response data and ID
+     - 44
+     - 1
+     - ``tgt_return_valid | tgt_rsp_valid_q``
+     - 0%, was free
+     - 0.04
+   * - Round-robin pointers of the 16 bank arbiters and the ``init`` arbiter
+     - 152
+     - 17
+     - ``|request``, the enable that they already have
+     - about 94% for the banks in use, 0% for ``init``
+     - 0.00
+   * - New gates' own power (86 gates at about 1.2 uW)
+     -
+     -
+     -
+     -
+     - -0.10
+   * - Total
+     - 2,475
+     - 86
+     -
+     -
+     - 1.7
+
+No enable passes through an arbiter. The grant is computed in the cycle
+that sets the clock period (remap and steer result, arbitration, crossbar,
+SRAM address pins), and a gate's clock edge comes ahead of its registers'
+by the gate's own delay and a leaf, so an enable taken from the grant
+would have had less time than the SRAM pins. Where a register loads on a
+grant, its gate opens on the request instead, which the crossbar sees
+before it arbitrates. That opens the gate in some cycles in which nothing
+is granted, and the register's own load condition is unchanged, so those
+cycles cost power but change no value.
+
+The bank keeps one gate for the SRAM's clock pin, which now opens only for
+an access or the merged write (``access_valid | merge_pending_q``); the
+output register has its own gate, since it loads only in the cycle after a
+load. The merge registers are read only in the cycle after a sub-word store,
+so their gate opens when a sub-word store is among the bank's requests
+(``merge_offered``).
+
+The spare entry of a skid buffer used to load with every accepted request,
+although its data is read only when the request arrives while the head
+stalls. Its gate is open while the head holds a request, except when the
+crossbar finds that request alone on its bank and the bank free
+(``out_sure``). Such a request is always granted, so the head leaves and
+the spare is not needed; in every other cycle the gate stays open, which
+covers every cycle in which the spare must load. Both inputs come from
+registers through the bank decode, so the late ``tgt_req_valid`` and the
+grant stay off the enable. The ``init`` skid buffer keeps its shared gate,
+since it leaves only on the port ``init_req_ready``, and the workload
+leaves that gate closed.
+
+The core and ``tgt`` response registers drive the tile's ports. Their gates
+open for a new response and in the cycle after one, in which the register
+loads zero as before, so these outputs keep exactly their values of release
+1.2.
+
+The arbiters, the first return stages and the core response registers are
+busy in the workload and save next to nothing. They are gated all the same,
+since any idle cycle of a core or a bank then costs no clock power, and the
+arbiters' pointers keep their value when no request arrives exactly as
+before, because the enable is the one that they already had.
+
+Two registers stay on the free clock: the ``tgt`` head entry (61 flip-flops)
+and the ``init`` response register (39). Their enables would be the ports
+``tgt_req_valid`` and ``init_rsp_valid``, which arrive 941 and 991 ps into
+the 1,176 ps cycle. Release 1.0 gated the ``tgt`` head and missed that
+enable's setup by 8.4 ps (tile timing record), so the gate was taken out.
+Together they draw about 0.10 mW a tile. The valid, ready, pending,
+configuration and reset registers (113 flip-flops) also stay free. Each of
+them either changes whenever its unit works or is a single flip-flop, so a
+gate would cost about as much as it saves. The gates of the top are not
+changed.
+
+Clock tree of release 1.3
+  The gates raise a tile's gated branches from 33 to 119. The tree is built
+  from the breakdown rather than the stock settings. Leaves drive about 15
+  sinks each and are ``BUFx4f`` in place of ``BUFx12``. The gates of the
+  return stages and the arbiters' pointers serve 8 to 17 registers and
+  drive them directly; the others serve 32 to 80 and drive them through one
+  level of leaves, so their clock edge leads their registers' by the gate
+  and one leaf. Global placement puts each gate next to its registers,
+  since it is connected to them. Trunk wires are estimated on M5, where
+  the rules hold them; leaf nets are short and run lower, and their delay
+  is judged on the extracted wires after routing. The tile's latest clock
+  arrival must stay near that of release 1.0 (251 ps at SS), since the
+  block's insertion delay was 583 ps against 590 and the top's tree, which
+  stays, was balanced to the old tile. The skew across the hierarchy must
+  stay within 100 ps.
+
+Estimated total
+  About 1.7 mW a tile from the gates. The recovery record measured 0.97 mW
+  a tile less clock power with ``BUFx4f`` leaves than with ``BUFx12``, at
+  full activity on every clock net; at the workload the leaves below closed
+  gates hardly toggle, and about 40% of the sinks stay clocked in most
+  cycles, so the leaves give about 0.4 mW. The tree's own nets and buffers
+  below closed gates stop toggling too: the tree drew 3.08 mW a tile in
+  release 1.1, and the gates now closed most of the time serve about half
+  of the sinks, so up to about 1 mW more. That is about 3 mW a tile and
+  20 mW at the block, all estimates that the sign-off power run replaces.
+  The target is at most 103.66 mW outside the SRAMs, 10% below release
+  1.1's 115.176 mW and 11.3 mW below release 1.2's 114.98 mW. The SRAMs'
+  clock pins also toggle less, since their gate no longer opens for the
+  output register.
+
 Size
 ----
 
