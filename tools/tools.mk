@@ -98,3 +98,15 @@ recover-equiv-tile: $(RECOVER_BUILD)/l1_tile/recover.v
 recover-equiv-top: $(RECOVER_BUILD)/l1_cluster/recover.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
 	  EQUIV_WORK=$(RECOVER_BUILD)/l1_cluster/equiv sh tools/equiv.sh l1_cluster $(ECO_DESIGN) $< $(ECO_TOP_BUILD)/stages scan
+
+# Synthesis of the patched tile of release 1.3 (scripts/gated.mk)
+GATED_TILE_BUILD ?= build/gated/synth
+GATED_TILE_DESIGN ?= build/gated/l1_tile.json
+GATED_TILE_NETLIST := $(GATED_TILE_BUILD)/synth.v
+
+$(GATED_TILE_BUILD)/synth.v: tools/synth.tcl constraints/l1_tile.func.sdc $(GATED_TILE_DESIGN)
+	@mkdir -p $(GATED_TILE_BUILD)
+	$(GATESYN) tools/synth.tcl top l1_tile out $(GATED_TILE_BUILD) sdc constraints/l1_tile.func.sdc \
+	  libs "$(SLOW_LIBS) $(SRAM_LIB)" vts "$(SYNTH_VTS)" files "$$(python3 scripts/design_files.py $(GATED_TILE_DESIGN))" \
+	  threads $(TOOL_THREADS) 2> $(GATED_TILE_BUILD)/synth.log
+	@grep -h "FLOW-040\|PROOF-001" $(GATED_TILE_BUILD)/synth.log
