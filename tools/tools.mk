@@ -110,3 +110,9 @@ $(GATED_TILE_BUILD)/synth.v: tools/synth.tcl constraints/l1_tile.func.sdc $(GATE
 	  libs "$(SLOW_LIBS) $(SRAM_LIB)" vts "$(SYNTH_VTS)" files "$$(python3 scripts/design_files.py $(GATED_TILE_DESIGN))" \
 	  threads $(TOOL_THREADS) 2> $(GATED_TILE_BUILD)/synth.log
 	@grep -h "FLOW-040\|PROOF-001" $(GATED_TILE_BUILD)/synth.log
+
+# The tile of release 1.3 against the patched RTL
+.PHONY: gated-equiv
+gated-equiv: build/gated/l1_tile/l1_tile.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=build/gated/l1_tile/equiv sh tools/equiv.sh l1_tile $(GATED_TILE_DESIGN) $< $(GATED_TILE_BUILD)/stages scan
