@@ -277,3 +277,4 @@ power-sources: $(TOP)/final.def scripts/bump_sources.py
 include scripts/views.mk
 include scripts/eco.mk
 include scripts/recover.mk
+include scripts/gated.mk

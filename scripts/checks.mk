@@ -14,7 +14,8 @@ check_libs = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT, \
   $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))) $(CHECK_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
 
 # The latest database and DEF of a level
-latest_odb = $(lastword $(wildcard $(1)/place.odb $(1)/cts.odb $(1)/route.odb $(1)/lock.odb $(1)/recover.odb))
+latest_odb = $(lastword $(wildcard $(1)/place.odb $(1)/cts.odb $(1)/route.odb $(1)/lock.odb $(1)/recover.odb \
+  $(1)/gated.odb))
 latest_def = $(lastword $(wildcard $(1)/place.def $(1)/cts.def $(1)/route.def $(1)/final.def))
 stage_of = $(basename $(notdir $(call latest_odb,$(1))))
 

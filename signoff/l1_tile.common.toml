@@ -1,6 +1,4 @@
-# l1_tile: modes, scan, port budgets and power settings, shared by the tile of release 1.0 and its recovery
-
-design = "designs/l1_tile.json"
+# l1_tile: modes, scan, port budgets and power settings, shared by the tiles of releases 1.0, 1.2 and 1.3
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,5 +1,6 @@
 # l1_tile of release 1.2: power recovery on the routed tile of release 1.0
 include = ["signoff/l1_tile.limits.toml", "signoff/l1_tile.common.toml"]
+design = "designs/l1_tile.json"
 
 # The netlist is that of the same synthesis: the recovery changes sizes and threshold voltages only
 [files]

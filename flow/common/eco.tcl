@@ -56,8 +56,8 @@ proc legalize_changed {block masters} {
 
 # The change itself: repairs on the routed wires, legalization, incremental global route, fill and
 # detailed route of what changed. Stops if the route leaves violations or antennas. Buffers named in
-# stale_buffers are taken out first.
-proc eco_round {block reports fill_cells hold_margin {stale_buffers {}}} {
+# stale_buffers are taken out first, and the script in edits runs before the repairs.
+proc eco_round {block reports fill_cells hold_margin {stale_buffers {}} {edits {}}} {
     remove_fillers
     set masters [cell_masters $block]
     global_route -start_incremental
@@ -65,6 +65,7 @@ proc eco_round {block reports fill_cells hold_margin {stale_buffers {}}} {
         remove_buffers {*}$stale_buffers
         puts "change round: [llength $stale_buffers] buffers taken out"
     }
+    if {$edits ne ""} { uplevel #0 $edits }
     # scan_en and test_mode are held by case analysis, which would keep the design repair off their trees
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design

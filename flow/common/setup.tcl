@@ -7,6 +7,9 @@ file mkdir $results $::env(REPORTS_DIR)
 
 source $flow_dir/$design/settings.tcl
 
+# A later layout of the same level changes some of them
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
 # Timing views, of one corner or of several (CORNERS, each with its own LIB_FILES_ and MACRO_LIBS_)
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
 if {[llength $corners] > 1} {

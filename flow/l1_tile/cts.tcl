@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Each SRAM clock pin sits behind its own bank gate, so the tree builder takes it as a gated branch and
 # balances it against the registers instead of putting the SRAMs on a macro tree of their own. The
 # check below holds the SRAM arrivals to the register spread.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 report_cts -out_file $::env(REPORTS_DIR)/cts_tree.rpt
 
 # Port budgets follow the tree, counted once its wires are estimated

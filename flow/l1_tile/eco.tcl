@@ -25,10 +25,125 @@ close $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_eco_figures stdout "routed" $before
 
-# Change round, only where something misses
+# Change round, only where something misses. With eco_rebuild_hold set, every hold buffer of the earlier stages goes
+# first, and the hold repair on the extracted wires puts back those that are needed.
+set stale {}
+if {$eco_rebuild_hold} {
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { lappend stale [$inst getName] }
+    }
+}
+
+# Clock branches that end late
+# The tree builder hangs each gate on a leaf net of the main tree, builds the gated branch below it, and pads the
+# free registers to match its estimate of those branches. On the extracted wires some branches then end 50 ps after
+# the registers' mean, and registers at the tile's ports with them, whose budgets count from that mean. A clock
+# buffer or gate whose branch ends more than eco_branch_advance ps after the mean moves up to the input net of the
+# buffer that drives it, where its earliest register stays within eco_branch_advance ps before the mean.
+proc clock_branch_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name] || [string match ICG* $name]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend sinks {*}[clock_branch_sinks [$out getNet]] }
+            }
+        } else {
+            lappend sinks "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc mid_arrival {inst iterm corner} {
+    lassign [rising_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $corner] early late
+    return [expr {($early + $late) / 2}]
+}
+
+set advances {}
+if {$eco_branch_advance > 0} {
+    set corner [lindex $corners 0]
+    set found [clock_arrivals clk $corner]
+    set arrivals [dict merge [dict get $found $corner register] [dict get $found $corner macro]]
+    set times [dict values [dict get $found $corner register]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+    set branches {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {!([string match ICG* $master] || [string match BUF* $master])} continue
+        set output [clock_output $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set driver [clock_driver [[clock_input $inst] getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set times {}
+        foreach sink [clock_branch_sinks [$output getNet]] {
+            if {[dict exists $arrivals $sink]} { lappend times [dict get $arrivals $sink] }
+        }
+        if {![llength $times]} continue
+        set step [expr {[mid_arrival $driver [clock_output $driver] $corner] - [mid_arrival $driver [clock_input $driver] $corner]}]
+        lappend branches [list [mid_arrival $inst [clock_input $inst] $corner] $inst $driver \
+            [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] $step]
+    }
+
+    # Deepest first. A branch that moves leaves the branch above it, which then stays where it is, so no two moves
+    # add up.
+    set above_moved {}
+    foreach branch [lsort -real -decreasing -index 0 $branches] {
+        lassign $branch arrival inst driver latest earliest step
+        if {[dict exists $above_moved [$inst getName]]} continue
+        if {$latest - $mean <= $eco_branch_advance || $earliest - $step < $mean - $eco_branch_advance} continue
+        set above $driver
+        while {$above ne "" && ([string match BUF* [[$above getMaster] getName]] || [string match ICG* [[$above getMaster] getName]])} {
+            dict set above_moved [$above getName] 1
+            set above [clock_driver [[clock_input $above] getNet]]
+        }
+        set upper [[clock_input $driver] getNet]
+        lappend advances [list $inst $upper]
+        puts [format "clock branch %s: ends at %.1f ps, %.1f ps after the mean; moves up past %s (%.1f ps) to %s" \
+            [$inst getName] $latest [expr {$latest - $mean}] [$driver getName] $step [$upper getName]]
+    }
+    puts "clock branches moved up: [llength $advances]"
+}
+# The moves, and the clock buffers that they leave without a load
+set branch_edits {
+    set emptied {}
+    foreach advance $advances {
+        lassign $advance inst upper
+        set pin [clock_input $inst]
+        lappend emptied [clock_driver [$pin getNet]]
+        $pin disconnect
+        $pin connect $upper
+    }
+    foreach driver [lsort -unique $emptied] {
+        set net [[clock_output $driver] getNet]
+        if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} continue
+        puts "clock buffer [$driver getName] has no load left and goes"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
 lassign $before setup hold limits
-if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
-    eco_round $block $reports $fill_cells $hold_margin
+if {$setup < 0 || $hold < $hold_margin || $limits > 0 || [llength $stale] || [llength $advances]} {
+    eco_round $block $reports $fill_cells $hold_margin $stale [expr {[llength $advances] ? $branch_edits : ""}]
 } else {
     puts "change round: nothing to repair"
 }

@@ -27,10 +27,16 @@ if {[llength $srams] != 2 * $srams_per_row} {
     error "found [llength $srams] instances of $sram_master, expected [expr {2 * $srams_per_row}]"
 }
 
-# Square core at the starting utilization
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set die_width [snap_up [expr {$side + 2 * $core_margin}] $width_step]
-set die_height [snap_up [expr {$side + 2 * $core_margin}] $height_step]
+# Square core at the starting utilization. A later layout in the outline of an earlier one gets that
+# outline as DIE_AREA, and its utilization follows from its cells.
+if {[info exists ::env(DIE_AREA)]} {
+    lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+    if {$die_x0 != 0 || $die_y0 != 0} { error "DIE_AREA must start at the origin: $::env(DIE_AREA)" }
+} else {
+    set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+    set die_width [snap_up [expr {$side + 2 * $core_margin}] $width_step]
+    set die_height [snap_up [expr {$side + 2 * $core_margin}] $height_step]
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -57,12 +57,16 @@ set scan_groups {clk {0 1 2 3 4 5 6 7}}
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
+set clock_tree_options {}
 set clock_wire_layer M5
 
 # Repair (ps)
 set hold_margin 5
 # Setup margin of the change round, so that small differences after the final fill and route leave slack
 set setup_margin 5
+# The change round keeps the hold buffers of the earlier stages and leaves the clock gates where the tree put them
+set eco_rebuild_hold 0
+set eco_branch_advance 0
 
 # Global routing capacity taken off each layer. The SRAM rows block M1 to M4, so horizontal wires
 # only pass in the three bands and the global router is offered every track there.

@@ -1,0 +1,71 @@
+# l1_cluster release 1.3: the recovered block of release 1.2 with the tile of release 1.3. Ports, pins, outline,
+# tile places and the top's clock tree stay; the top's own cells change only where the new tile's timing needs it.
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(RULES_TCL)
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/eco.tcl
+if {[info exists ::env(TOP_REPAIR_HOOK)]} { source $::env(TOP_REPAIR_HOOK) }
+
+set_routing_layers -signal $signal_layers -clock $rules_clock_layers($design)
+set_placement_padding -masters $rules_padded_masters -left 1 -right 1
+if {[info exists ::env(ROUTE_HOOK)]} { source $::env(ROUTE_HOOK) }
+
+set reports [file normalize $::env(REPORTS_DIR)]
+set report $reports/gated_timing.rpt
+
+# Host and core inputs held early by the offset of the whole block's mean clock arrival, as in the change round
+proc hold_inputs_early {} {
+    global port_hold_offset
+    set inputs [get_ports -filter "direction == input" {core_* host_*}]
+    set_input_delay -min [expr {-$port_hold_offset}] {*}[at_mean_arrival clk] $inputs
+}
+
+# Timing of the start with the new tile's views
+read_routed_parasitics $results/gated_start.spef
+hold_inputs_early
+set before [eco_figures]
+set out [open $report w]
+report_clock_arrivals clk $corners $out
+write_eco_figures $out "start with the new tile" $before
+close $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_eco_figures stdout "start with the new tile" $before
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $report
+}
+
+# Change round, only where something misses
+lassign $before setup hold limits
+if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
+    eco_round $block $reports $fill_cells $hold_margin
+} else {
+    puts "change round: nothing to repair"
+}
+
+write_db $results/gated.odb
+write_def $results/gated.def
+write_verilog $results/gated.v
+
+# Timing after the change
+read_routed_parasitics $results/gated.spef
+hold_inputs_early
+set after [eco_figures]
+set out [open $report a]
+puts $out ""
+report_clock_arrivals clk $corners $out
+write_eco_figures $out "after the change" $after
+close $out
+foreach corner $corners {
+    report_clock_skew -scenes $corner -digits 1 >> $report
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 1 >> $report
+}
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+write_eco_figures stdout "after the change" $after
