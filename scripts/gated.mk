@@ -43,7 +43,9 @@ GATED_TILE_COMMON := $(TILE_COMMON) $(GATED_SETTINGS)
 
 # The floorplan of release 1.0 in its outline: the same script, with the die of release 1.0's tile
 $(GATED_TILE)/floorplan.odb: GATED_ENV = DIE_AREA="$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print $$3 / unit, $$4 / unit, $$7 / unit, $$8 / unit }' $(abspath $(TILE)/floorplan.def))"
-$(GATED_TILE)/floorplan.odb: $(GATED_TILE_NETLIST) $(TILE)/floorplan.def $(call stamp,$(GATED_TILE_COMMON) flow/common/scan.tcl \
+# The die is read by content, so that a rebuild of release 1.0 that gives the same floorplan leaves this tile be
+$(eval $(call track,$(TILE)/floorplan.def))
+$(GATED_TILE)/floorplan.odb: $(GATED_TILE_NETLIST) $(call stamp,$(TILE)/floorplan.def $(GATED_TILE_COMMON) flow/common/scan.tcl \
 		flow/l1_tile/floorplan.tcl flow/l1_tile/pdn.tcl flow/l1_tile/pin_order.txt) $(RULES)
 	$(call run_gated_tile,l1_tile/floorplan,$(GATED_TILE_NETLIST),,,floorplan)
 	@grep "^tile:" $(GATED_TILE)/floorplan.log
@@ -67,7 +69,27 @@ $(GATED_TILE)/eco.odb $(GATED_TILE)/eco.def &: $(GATED_TILE)/route.odb \
 		$(call stamp,$(GATED_TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/l1_tile/eco.tcl $(ROUTE_HOOK)) $(RULES)
 	$(call run_gated_tile,l1_tile/eco,$<,$(REPAIR_CORNERS),,eco)
 
-$(GATED_TILE)/final.def: $(GATED_TILE)/eco.def
+# Threshold-voltage recovery as in release 1.2, on the parasitics that sign-off would extract from the routed tile
+$(GATED_TILE)/eco_handoff.spef: $(GATED_TILE)/eco.def scripts/extract.tcl
+	LEFS="$(call handoff_lefs,l1_tile)" DEF=$< VIA_OHMS="$(VIA_OHMS)" RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
+	  openroad -threads $(TOOL_THREADS) -no_splash -exit scripts/extract.tcl > $(GATED_TILE)/eco_handoff.log 2>&1 \
+	  || { tail -20 $(GATED_TILE)/eco_handoff.log; exit 1; }
+
+$(GATED_TILE)/recover.odb $(GATED_TILE)/recover.def $(GATED_TILE)/recover.v &: $(GATED_TILE)/eco.odb $(GATED_TILE)/eco_handoff.spef \
+		$(call stamp,$(GATED_TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/common/recover.tcl \
+		flow/l1_tile/recover.tcl) $(RULES)
+	@mkdir -p $(GATED_TILE)/reports
+	@echo "l1_tile (release 1.3): l1_tile/recover ($(RECOVER_CORNERS))"
+	@cd $(GATED_TILE) && DESIGN=l1_tile RESULTS_DIR=$(abspath $(GATED_TILE)) REPORTS_DIR=$(abspath $(GATED_TILE)/reports) \
+	  LAYOUT_SETTINGS=$(abspath $(GATED_SETTINGS)) STAGE_INPUT=$(abspath $(GATED_TILE)/eco.odb) \
+	  SDC_FILE=$(abspath $(SDC_l1_tile)) RULES_TCL=$(abspath $(RULES)) RECOVER_SPEF=$(abspath $(GATED_TILE)/eco_handoff.spef) \
+	  CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
+	  MACRO_LIBS="$(call macro_libs,l1_tile,SS)" MACRO_LEFS="$(MACRO_LEFS_l1_tile)" \
+	  $(foreach corner,$(RECOVER_CORNERS),LIB_FILES_$(corner)="$(call corner_libs,$(corner))" \
+	    MACRO_LIBS_$(corner)="$(call macro_libs,l1_tile,$(corner))") \
+	  $(PNR_RUN) $(FLOW_DIR)/l1_tile/recover.tcl > recover.log 2>&1 || { tail -30 recover.log; exit 1; }
+
+$(GATED_TILE)/final.def: $(GATED_TILE)/recover.def
 	cp $< $@
 
 $(GATED_TILE)/final.gds: $(GATED_TILE)/final.def scripts/stream_gds.py
@@ -77,17 +99,17 @@ $(GATED_TILE)/final.gds: $(GATED_TILE)/final.def scripts/stream_gds.py
 
 # Timing views, one corner a run. The LEF must keep the shape of release 1.0's, which the top was built with.
 GATED_TILE_VIEWS := $(GATED_TILE)/l1_tile.lef $(foreach role,$(VIEW_ROLES),$(GATED_TILE)/l1_tile_$(role).lib)
-GATED_TILE_VIEW_INPUTS = $(GATED_TILE)/eco.odb $(TILE)/abstract.sdc $(call stamp,$(GATED_TILE_COMMON) flow/l1_tile/abstract.tcl)
+GATED_TILE_VIEW_INPUTS = $(GATED_TILE)/recover.odb $(TILE)/abstract.sdc $(call stamp,$(GATED_TILE_COMMON) flow/l1_tile/abstract.tcl)
 
 $(GATED_TILE)/l1_tile.lef $(GATED_TILE)/l1_tile_slow.lib $(GATED_TILE)/l1_tile.v &: $(GATED_TILE_VIEW_INPUTS)
-	$(call run_gated_tile,l1_tile/abstract,$(GATED_TILE)/eco.odb,SS,$(TILE)/abstract.sdc,abstract_SS)
+	$(call run_gated_tile,l1_tile/abstract,$(GATED_TILE)/recover.odb,SS,$(TILE)/abstract.sdc,abstract_SS)
 	@cmp -s $(GATED_TILE)/l1_tile.lef $(TILE)/l1_tile.lef || diff $(TILE)/l1_tile.lef $(GATED_TILE)/l1_tile.lef | head -20
 
 $(GATED_TILE)/l1_tile_typical.lib: $(GATED_TILE_VIEW_INPUTS)
-	$(call run_gated_tile,l1_tile/abstract,$(GATED_TILE)/eco.odb,TT,$(TILE)/abstract.sdc,abstract_TT)
+	$(call run_gated_tile,l1_tile/abstract,$(GATED_TILE)/recover.odb,TT,$(TILE)/abstract.sdc,abstract_TT)
 
 $(GATED_TILE)/l1_tile_fast.lib: $(GATED_TILE_VIEW_INPUTS)
-	$(call run_gated_tile,l1_tile/abstract,$(GATED_TILE)/eco.odb,FF,$(TILE)/abstract.sdc,abstract_FF)
+	$(call run_gated_tile,l1_tile/abstract,$(GATED_TILE)/recover.odb,FF,$(TILE)/abstract.sdc,abstract_FF)
 
 gated-tile: $(GATED_TILE)/final.def $(GATED_TILE)/final.gds $(GATED_TILE_VIEWS)
 

@@ -83,7 +83,20 @@ proc eco_round {block reports fill_cells hold_margin {stale_buffers {}} {edits {
     global_connect
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     set markers [detailed_route_num_drvs]
-    if {$markers} { error "$markers routing violations left after the change round" }
+    # The router moves the wires that it finds in place only to make way for the changed nets. Where that leaves
+    # violations, every signal net is routed anew on its global route; clock wires stay.
+    if {$markers} {
+        set nets [lmap net [$block getNets] { expr {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" ? $net : [continue]} }]
+        puts "change round: $markers routing violations; the [llength $nets] signal nets are routed anew"
+        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+        detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        set markers [detailed_route_num_drvs]
+    }
+    if {$markers} {
+        # The database as the router left it, to find the cause
+        write_db $::env(RESULTS_DIR)/eco_failed.odb
+        error "$markers routing violations left after the change round"
+    }
     set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
     if {$antennas} { error "$antennas antenna faults after the change round" }
     return $changed

@@ -58,7 +58,7 @@ proc clock_branch_sinks {net} {
 }
 
 proc clock_input {inst} {
-    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    return [$inst findITerm [expr {[string match BUF* [[$inst getMaster] getName]] ? "A" : "CLK"}]]
 }
 
 proc clock_output {inst} {
@@ -77,8 +77,8 @@ proc mid_arrival {inst iterm corner} {
     return [expr {($early + $late) / 2}]
 }
 
-set advances {}
-if {$eco_branch_advance > 0} {
+proc late_branches {block corners threshold} {
+    set advances {}
     set corner [lindex $corners 0]
     set found [clock_arrivals clk $corner]
     set arrivals [dict merge [dict get $found $corner register] [dict get $found $corner macro]]
@@ -109,19 +109,49 @@ if {$eco_branch_advance > 0} {
     foreach branch [lsort -real -decreasing -index 0 $branches] {
         lassign $branch arrival inst driver latest earliest step
         if {[dict exists $above_moved [$inst getName]]} continue
-        if {$latest - $mean <= $eco_branch_advance || $earliest - $step < $mean - $eco_branch_advance} continue
+        if {$latest - $mean <= $threshold || $earliest - $step < $mean - $threshold} continue
+        set upper [[clock_input $driver] getNet]
+        # A gate's output is no place for it: gates keep their size, and a gate that drove one buffer would then
+        # drive the spread loads of a level (run g17). The gate itself may move up instead.
+        set top [clock_driver $upper]
+        if {$top eq "" || [string match ICG* [[$top getMaster] getName]]} continue
         set above $driver
         while {$above ne "" && ([string match BUF* [[$above getMaster] getName]] || [string match ICG* [[$above getMaster] getName]])} {
             dict set above_moved [$above getName] 1
             set above [clock_driver [[clock_input $above] getNet]]
         }
-        set upper [[clock_input $driver] getNet]
         lappend advances [list $inst $upper]
         puts [format "clock branch %s: ends at %.1f ps, %.1f ps after the mean; moves up past %s (%.1f ps) to %s" \
             [$inst getName] $latest [expr {$latest - $mean}] [$driver getName] $step [$upper getName]]
     }
     puts "clock branches moved up: [llength $advances]"
+    return $advances
 }
+# Registers that start an output path within setup_margin of its budget move up past the clock buffer that drives
+# them, since the port's budget counts from the registers' mean arrival; each move brings the register's clock one
+# buffer earlier. A register behind a clock gate stays behind it.
+proc late_port_registers {block margin} {
+    set moves {}
+    set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin]
+    foreach path $paths {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {![llength $cell]} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [dict exists $moves [$inst getName]]} continue
+        set driver [clock_driver [[clock_input $inst] getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set upper [[clock_input $driver] getNet]
+        set top [clock_driver $upper]
+        if {$top eq "" || [string match ICG* [[$top getMaster] getName]]} continue
+        dict set moves [$inst getName] [list $inst $upper]
+        puts [format "port register %s: slack %.1f ps at %s; moves up past %s to %s" [$inst getName] \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]] [$driver getName] [$upper getName]]
+    }
+    puts "port registers moved up: [dict size $moves]"
+    return [dict values $moves]
+}
+
 # The moves, and the clock buffers that they leave without a load
 set branch_edits {
     set emptied {}
@@ -141,11 +171,27 @@ set branch_edits {
     }
 }
 
-lassign $before setup hold limits
-if {$setup < 0 || $hold < $hold_margin || $limits > 0 || [llength $stale] || [llength $advances]} {
-    eco_round $block $reports $fill_cells $hold_margin $stale [expr {[llength $advances] ? $branch_edits : ""}]
-} else {
-    puts "change round: nothing to repair"
+# One round, or more with eco_rounds, each on the extracted wires of the one before
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$round > 1} {
+        read_routed_parasitics $results/eco_round$round.spef
+        set before [eco_figures]
+        write_eco_figures stdout "before round $round" $before
+        set stale {}
+    }
+    # Clock moves only in the first eco_move_rounds rounds; the rounds after them repair timing on the tree as it stands
+    set advances {}
+    if {$round <= $eco_move_rounds} {
+        if {$eco_branch_advance > 0} { set advances [late_branches $block $corners $eco_branch_advance] }
+        if {$eco_port_advance} { lappend advances {*}[late_port_registers $block $setup_margin] }
+    }
+    lassign $before setup hold limits
+    if {$setup < 0 || $hold < $hold_margin || $limits > 0 || [llength $stale] || [llength $advances]} {
+        eco_round $block $reports $fill_cells $hold_margin $stale [expr {[llength $advances] ? $branch_edits : ""}]
+    } else {
+        puts "change round: nothing to repair"
+        break
+    }
 }
 
 write_db $results/eco.odb

@@ -1,5 +1,5 @@
-# l1_tile release 1.2: power recovery on the routed tile of release 1.0. Cells with slack to spare get the regular
-# threshold voltage in place, and no wire moves.
+# l1_tile power recovery on a routed tile (release 1.2 on the tile of release 1.0, release 1.3 on its own). Cells
+# with slack to spare get the regular threshold voltage in place, and no wire moves.
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -22,4 +22,4 @@ set restore_hold_limit 10
 # The tile's port paths continue in the top
 set recover_port_paths 1
 
-recover_level "release 1.0"
+recover_level $recover_start

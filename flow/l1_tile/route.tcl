@@ -38,7 +38,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$groute_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 repair_timing -setup
 detailed_placement
 global_route -end_incremental

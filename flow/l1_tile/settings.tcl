@@ -64,9 +64,16 @@ set clock_wire_layer M5
 set hold_margin 5
 # Setup margin of the change round, so that small differences after the final fill and route leave slack
 set setup_margin 5
-# The change round keeps the hold buffers of the earlier stages and leaves the clock gates where the tree put them
+# Hold is repaired on the global routes too. The change round keeps the hold buffers of the earlier stages, leaves
+# the clock tree as it is and runs once.
+set groute_hold_repair 1
 set eco_rebuild_hold 0
 set eco_branch_advance 0
+set eco_rounds 1
+set eco_move_rounds 1
+set eco_port_advance 0
+# Name of the routed tile that the power recovery starts from, for its reports
+set recover_start "release 1.0"
 
 # Global routing capacity taken off each layer. The SRAM rows block M1 to M4, so horizontal wires
 # only pass in the three bands and the global router is offered every track there.

@@ -10,10 +10,23 @@ set clock_tree_options {-sink_clustering_buffer BUFx6f_ASAP7_75t_SL}
 # Repair (ps)
 # The global router's clock estimate put the latest register at 361 ps, against 295 ps once routed and extracted,
 # and hold repair on it added 1,137 buffers. On the routed tile the inputs rst_n and cfg_region_size then missed
-# setup by up to 31 ps through three of them. The change round takes every hold buffer out and repairs hold again
-# on the extracted wires.
-set eco_rebuild_hold 1
+# setup by up to 31 ps through three of them (run g10). Taking every hold buffer out in the change round and
+# repairing again left slew violations where they had split loads (g11). Hold is repaired after the tree and then
+# only on the extracted wires of the change rounds.
+set groute_hold_repair 0
 
-# The change round moves clock branches that end more than this after the registers' mean up one level (ps). The
-# routed tile of release 1.0 spread its registers from 10 ps before its mean to 19 ps after it.
+# The change rounds move clock branches that end more than eco_branch_advance ps after the registers' mean up one
+# level; the routed tile of release 1.0 spread its registers from 10 ps before its mean to 19 ps after it. A
+# branch moves at most one level a round, and a round whose changes the router can only close by routing every
+# signal net anew leaves timing to the next, so up to four rounds follow, each on the wires of the one before.
 set eco_branch_advance 20
+set eco_rounds 4
+# Clock moves in the first two rounds only. Moving a single branch in a round that had nothing else to repair cost
+# the router a full signal reroute (g18, round 4), so later rounds repair timing on the tree as it stands.
+set eco_move_rounds 2
+# The register behind init_req_valid hung on a leaf 18 ps after the mean and missed the port's budget by 14 ps (g13):
+# registers that start an output path within the setup margin move up a buffer too.
+set eco_port_advance 1
+
+# Power recovery
+set recover_start "the routed tile of release 1.3"
