@@ -66,3 +66,47 @@ survives:
        caught 28 of 30 by its checks, not 29. No test of the ports can
        catch the mutant without a rule on that order, so it stays a
        survivor.
+
+Mutants of release 1.3
+======================
+
+Sign-off draws its mutants from the patched design of release 1.3 (the
+clock gates of ``eco/gating/`` on top of release 1.1's change) and runs
+them against the locked testbench. Run ``m1`` (``signoff run
+signoff/l1_cluster_gated.toml --only lock,design,bench,mutants``, 739 s for
+the mutants) caught 29 of 30 mutants of the whole design (96.7%) and 18 of
+20 of its control logic (90%), against limits of 85% and 70%. Sign-off
+proved one more mutant of the whole design equivalent and drew another in
+its place: mutant 3 holds the enable of a core port's spare-entry gate at 1,
+so the gate passes every clock edge, and in the edges that it added the
+entry's own enables keep its registers as they are. One mutant of the control logic
+(94, the remote-out arbiter's pointer, as in release 1.1) was set aside by
+sign-off's rule and redrawn. Three mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no run sees it
+   * - all 25
+     - in tile 7's remote response buffer, the owner match of entry 5
+       compares with core 2 in place of core 3
+     - The same line and entry as the tile's mutant 108 of release 1.0:
+       no entry above 3 is ever written (``make rsp-bound`` checks the
+       bound in all twelve runs), so entry 5 is never valid and its owner
+       never read. An argument backed by that monitor, not a proof.
+   * - control 95
+     - the enable of the response-register gate of core 1 in tile 3's
+       response merge held at 1
+     - A new enable of release 1.3 that only wastes power: the gated
+       registers then take their clock in every cycle, and their own
+       enables keep their values where the gate would have stopped the
+       clock. The function at the ports is that of the unmutated design by
+       construction, so it survives by nature; power is judged by the
+       ``power`` check, not by the bench.
+   * - control 96
+     - the ``clk`` side of the APB block acknowledges while it is not
+       armed
+     - Mutant 95 of release 1.0, at line 196 of the patched APB block, for
+       the reason given there.
