@@ -441,7 +441,12 @@ changed.
 Clock tree of release 1.3
   The gates raise a tile's gated branches from 33 to 119. The tree is built
   from the breakdown rather than the stock settings. Leaves drive about 15
-  sinks each and are ``BUFx4f`` in place of ``BUFx12``. The gates of the
+  sinks each and were planned as ``BUFx4f`` in place of ``BUFx12``; as
+  built they are ``BUFx6f``, with a ``BUFx12`` root in place of ``BUFx24``.
+  ``BUFx4f`` leaves drove too weakly and the tree builder added a level
+  (816 buffers, latest register 285 ps at SS after the tree, against 252 ps
+  with ``BUFx6f``), and the builder puts the root buffer at the root of
+  every gated net, where a ``BUFx24`` gave 93 of them. The gates of the
   return stages and the arbiters' pointers serve 8 to 17 registers and
   drive them directly; the others serve 32 to 80 and drive them through one
   level of leaves, so their clock edge leads their registers' by the gate

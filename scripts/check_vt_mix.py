@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--tile-master", default="l1_tile")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--limit", type=float, default=28.0, help="most SLVT cells, percent")
+    parser.add_argument("--tile-limit", type=float, help="most SLVT cells of the tile alone, percent")
+    parser.add_argument("--block-limit", type=float, help="a tighter bound on the block than --limit, percent")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -51,15 +53,21 @@ def main():
         sys.exit("FAIL: a level has no standard cells")
     block = Counter({flavour: copies * count for flavour, count in tile.items()}) + top
 
-    # The limit binds the block as a whole; the levels are listed to show where the SLVT cells sit.
+    # The limit binds the block as a whole; the levels are listed to show where the SLVT cells sit. A release may
+    # bind the tile and the block more tightly (--tile-limit, --block-limit).
+    bounds = {"block": min(args.limit, args.block_limit if args.block_limit is not None else args.limit)}
+    if args.tile_limit is not None:
+        bounds["tile"] = args.tile_limit
     lines = []
     missed = []
-    for name, counts in ((args.tile_master, tile), ("top's own cells", top), (f"block ({copies} tiles + top)", block)):
+    for key, name, counts in (("tile", args.tile_master, tile), ("top", "top's own cells", top),
+                              ("block", f"block ({copies} tiles + top)", block)):
         share, text = line(name, counts)
         lines.append(text)
-        if counts is block and share > args.limit:
-            missed.append(name)
-    lines.append(f"FAIL: over {args.limit:.0f}% in {', '.join(missed)}" if missed else f"PASS: the block at most {args.limit:.0f}%")
+        if key in bounds and round(share, 1) > bounds[key]:
+            missed.append(f"{key} ({share:.1f}% > {bounds[key]:g}%)")
+    limits = ", ".join(f"the {key} at most {bound:g}%" for key, bound in bounds.items())
+    lines.append(f"FAIL: over the bound in {', '.join(missed)}" if missed else f"PASS: {limits}")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -20,11 +20,11 @@ latest_def = $(lastword $(wildcard $(1)/place.def $(1)/cts.def $(1)/route.def $(
 stage_of = $(basename $(notdir $(call latest_odb,$(1))))
 
 .PHONY: checks flat-timing clock-levels utilization vt-mix channels xcheck scan-shift rsp-bound \
-	checks-bad flat-timing-bad clock-levels-bad utilization-bad vt-mix-bad channels-bad xcheck-bad scan-shift-bad \
+	checks-bad flat-timing-bad clock-levels-bad utilization-bad vt-mix-bad vt-mix-level-bad channels-bad xcheck-bad scan-shift-bad \
 	rsp-bound-bad
 
 CHECK_TARGETS := flat-timing clock-levels utilization vt-mix channels xcheck scan-shift rsp-bound
-BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
+BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS)) vt-mix-level-bad
 
 # Every check, whatever the others give, then one line each
 checks:
@@ -112,7 +112,7 @@ utilization:
 vt-mix:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_vt_mix.py --tile $(call latest_def,$(CHECK_TILE)) --top $(call latest_def,$(CHECK_TOP)) \
-	  --report $(CHECKS)/vt-mix.txt
+	  $(VT_MIX_BOUNDS) --report $(CHECKS)/vt-mix.txt
 
 channels:
 	@mkdir -p $(CHECKS)
@@ -224,7 +224,13 @@ utilization-bad:
 vt-mix-bad:
 	@mkdir -p $(CHECKS)/bad
 	@$(call expect_failure,python3 scripts/check_vt_mix.py --tile $(BAD)/vt_mix_bad/tile.def --top $(BAD)/vt_mix_bad/top.def \
-	  --report $(CHECKS)/bad/vt_mix.txt,FAIL: over 28% in block)
+	  --report $(CHECKS)/bad/vt_mix.txt,FAIL: over the bound in block)
+
+# A tile over the bound of release 1.3 in a block that stays under its own
+vt-mix-level-bad:
+	@mkdir -p $(CHECKS)/bad
+	@$(call expect_failure,python3 scripts/check_vt_mix.py --tile $(BAD)/vt_mix_bad/tile_over_level.def \
+	  --top $(BAD)/vt_mix_bad/top.def $(GATED_VT_MIX_BOUNDS) --report $(CHECKS)/bad/vt_mix_level.txt,FAIL: over the bound in tile)
 
 channels-bad:
 	@mkdir -p $(CHECKS)/bad

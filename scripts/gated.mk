@@ -45,6 +45,8 @@ GATED_TILE_COMMON := $(TILE_COMMON) $(GATED_SETTINGS)
 $(GATED_TILE)/floorplan.odb: GATED_ENV = DIE_AREA="$$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print $$3 / unit, $$4 / unit, $$7 / unit, $$8 / unit }' $(abspath $(TILE)/floorplan.def))"
 # The die is read by content, so that a rebuild of release 1.0 that gives the same floorplan leaves this tile be
 $(eval $(call track,$(TILE)/floorplan.def))
+$(TILE)/floorplan.def: $(TILE)/floorplan.odb
+	@test -s $@ || { echo "$@: the floorplan stage wrote no DEF"; exit 1; }
 $(GATED_TILE)/floorplan.odb: $(GATED_TILE_NETLIST) $(call stamp,$(TILE)/floorplan.def $(GATED_TILE_COMMON) flow/common/scan.tcl \
 		flow/l1_tile/floorplan.tcl flow/l1_tile/pdn.tcl flow/l1_tile/pin_order.txt) $(RULES)
 	$(call run_gated_tile,l1_tile/floorplan,$(GATED_TILE_NETLIST),,,floorplan)
@@ -245,11 +247,14 @@ $(GATED_TOP)/scan_chains.txt: $(ECO_TOP)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Release 1.3 keeps the SLVT share of each level at most that of release 1.1 (tile 13.7%, block 16.7%)
+GATED_VT_MIX_BOUNDS := --tile-limit 13.7 --block-limit 16.7
+
 gated-checks: $(GATED_TOP)/scan_chains.txt
 	$(MAKE) --no-print-directory checks CHECKS=$(GATED_CHECKS) CHECK_TILE=$(GATED_TILE) CHECK_TOP=$(GATED_TOP) \
 	  CHECK_TARGETS="$(GATED_CHECK_TARGETS)" FLAT_TILE_SPEF=$(GV_TILE)/l1_tile_slow.spef \
 	  FLAT_TOP_SPEF=$(GV_TOP)/l1_cluster_slow.spef FLAT_TILE_NETLIST=$(GV_TILE)/l1_tile.v FLAT_TOP_NETLIST=$(GV_TOP)/l1_cluster.v \
-	  SCAN_TILE_NETLIST=$(GV_TILE)/l1_tile.v SCAN_TOP_NETLIST=$(GATED_TOP)/gated.v
+	  SCAN_TILE_NETLIST=$(GV_TILE)/l1_tile.v SCAN_TOP_NETLIST=$(GATED_TOP)/gated.v VT_MIX_BOUNDS="$(GATED_VT_MIX_BOUNDS)"
 
 gated-check-rules: $(GATED_TILE)/final.def $(GATED_TOP)/final.def $(GATED_TILE)/l1_tile.lef $(RULES)
 	python3 scripts/check_rules.py --level l1_tile --def $(GATED_TILE)/final.def --lef $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) \
