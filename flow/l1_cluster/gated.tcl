@@ -12,6 +12,11 @@ set_routing_layers -signal $signal_layers -clock $rules_clock_layers($design)
 set_placement_padding -masters $rules_padded_masters -left 1 -right 1
 if {[info exists ::env(ROUTE_HOOK)]} { source $::env(ROUTE_HOOK) }
 
+# Settings of this stage alone: up to three change rounds, and the hold margin of their repair (ps), just under
+# zero so that only failing endpoints are repaired
+set gated_rounds 3
+set gated_hold_margin -0.001
+
 set reports [file normalize $::env(REPORTS_DIR)]
 set report $reports/gated_timing.rpt
 
@@ -37,12 +42,23 @@ foreach corner $corners {
     report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 >> $report
 }
 
-# Change round, only where something misses
-lassign $before setup hold limits
-if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
-    eco_round $block $reports $fill_cells $hold_margin
-} else {
-    puts "change round: nothing to repair"
+# Change rounds, only where something misses, each on the extracted wires of the one before. Hold is repaired
+# only where it fails: with any margin at or above zero the repair also pads every endpoint that meets hold
+# narrowly, which took 3,853 buffers on a start that met hold by 7.4 ps at every endpoint (run gt1).
+for {set round 1} {$round <= $gated_rounds} {incr round} {
+    if {$round > 1} {
+        read_routed_parasitics $results/gated_round$round.spef
+        hold_inputs_early
+        set before [eco_figures]
+        write_eco_figures stdout "before round $round" $before
+    }
+    lassign $before setup hold limits
+    if {$setup < 0 || $hold < 0 || $limits > 0} {
+        eco_round $block $reports $fill_cells $gated_hold_margin
+    } else {
+        puts "change round: nothing to repair"
+        break
+    }
 }
 
 write_db $results/gated.odb
