@@ -71,7 +71,11 @@ $(GATED_TILE)/eco.odb $(GATED_TILE)/eco.def &: $(GATED_TILE)/route.odb \
 		$(call stamp,$(GATED_TILE_COMMON) flow/common/clock.tcl flow/common/eco.tcl flow/l1_tile/eco.tcl $(ROUTE_HOOK)) $(RULES)
 	$(call run_gated_tile,l1_tile/eco,$<,$(REPAIR_CORNERS),,eco)
 
-# Threshold-voltage recovery as in release 1.2, on the parasitics that sign-off would extract from the routed tile
+# Threshold-voltage recovery as in release 1.2, on the parasitics that sign-off would extract from the routed tile.
+# The port paths are free too: with them held, 955 of the 1,086 free cells took the regular threshold voltage and
+# the tile leaked 2.1353 mW against 2.1295 (run g19), 2.062 of it in the SRAMs. The block is laid out against the
+# views written after the recovery, and its change rounds repair what slower port paths cost there.
+GATED_RECOVER_PORT_PATHS := 0
 $(GATED_TILE)/eco_handoff.spef: $(GATED_TILE)/eco.def scripts/extract.tcl
 	LEFS="$(call handoff_lefs,l1_tile)" DEF=$< VIA_OHMS="$(VIA_OHMS)" RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$@ \
 	  openroad -threads $(TOOL_THREADS) -no_splash -exit scripts/extract.tcl > $(GATED_TILE)/eco_handoff.log 2>&1 \
@@ -85,6 +89,7 @@ $(GATED_TILE)/recover.odb $(GATED_TILE)/recover.def $(GATED_TILE)/recover.v &: $
 	@cd $(GATED_TILE) && DESIGN=l1_tile RESULTS_DIR=$(abspath $(GATED_TILE)) REPORTS_DIR=$(abspath $(GATED_TILE)/reports) \
 	  LAYOUT_SETTINGS=$(abspath $(GATED_SETTINGS)) STAGE_INPUT=$(abspath $(GATED_TILE)/eco.odb) \
 	  SDC_FILE=$(abspath $(SDC_l1_tile)) RULES_TCL=$(abspath $(RULES)) RECOVER_SPEF=$(abspath $(GATED_TILE)/eco_handoff.spef) \
+	  RECOVER_PORT_PATHS=$(GATED_RECOVER_PORT_PATHS) \
 	  CORNERS="$(RECOVER_CORNERS)" CORNER_ROLE=slow LIB_FILES="$(call corner_libs,SS)" \
 	  MACRO_LIBS="$(call macro_libs,l1_tile,SS)" MACRO_LEFS="$(MACRO_LEFS_l1_tile)" \
 	  $(foreach corner,$(RECOVER_CORNERS),LIB_FILES_$(corner)="$(call corner_libs,$(corner))" \

@@ -19,7 +19,7 @@ set recover_hold_guard 20
 set restore_setup_limit 10
 set restore_hold_limit 10
 
-# The tile's port paths continue in the top
-set recover_port_paths 1
+# The tile's port paths continue in the top, so they keep their cells unless the stage is told to free them
+set recover_port_paths [expr {[info exists ::env(RECOVER_PORT_PATHS)] ? $::env(RECOVER_PORT_PATHS) : 1}]
 
 recover_level $recover_start
