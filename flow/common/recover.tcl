@@ -235,6 +235,22 @@ proc cells_to_restore {changed setup_limit hold_limit} {
     return $restore
 }
 
+# Cells that drive a pin over its slew or capacitance limit: the pin's own cell for an output, else its net's driver
+proc limit_drivers {} {
+    with_output_to_variable found { report_check_types -max_slew -max_capacitance -violators }
+    set names {}
+    foreach line [split $found "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        }
+        foreach driver $pin { lappend names [get_full_name [get_cells -of_objects $driver]] }
+    }
+    return [lsort -unique $names]
+}
+
 # The whole recovery of one level on its routed database: timing before, the recovery, the rounds that take back
 # changes near a limit, and timing after. The level's stage script sets the margins and guards.
 proc recover_level {title} {
@@ -298,6 +314,12 @@ proc recover_level {title} {
             }
         }
         read_parasitics $corners $::env(RECOVER_SPEF)
+        # and the drivers of pins over a slew or load limit, since the regular threshold voltage drives more weakly
+        foreach name [limit_drivers] {
+            if {[dict exists $changed $name] && [lindex [dict get $changed $name] 0] ne ""} {
+                dict set restore $name [lindex [dict get $changed $name] 0]
+            }
+        }
         puts "recover: round $round, [dict size $restore] cells go back to their masters"
         if {![dict size $restore]} break
         if {$round > 3} { error "recover: [dict size $restore] cells still near a limit after three rounds" }

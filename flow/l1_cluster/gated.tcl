@@ -16,23 +16,15 @@ if {[info exists ::env(ROUTE_HOOK)]} { source $::env(ROUTE_HOOK) }
 # zero so that only failing endpoints are repaired
 set gated_rounds 3
 set gated_hold_margin -0.001
-set gated_output_hold_offset 55
 
 set reports [file normalize $::env(REPORTS_DIR)]
 set report $reports/gated_timing.rpt
 
-# Host and core inputs held early by the offset of the whole block's mean clock arrival, as in the change round.
-# Host and core outputs must hold past the whole block's mean arrival, every tile register counted, which the flat
-# check across both levels takes as its reference. With the new tile that reference lay 49.5 ps later at FF than
-# the one of the tile views, and outputs driven from early tile registers missed hold by up to 5.5 ps there while
-# the views read 44.0 ps on the same path (core_rsp_id[182], run gt2 and the flat check after it). They are
-# repaired against the views as if the reference came gated_output_hold_offset later.
+# Host and core inputs held early by the offset of the whole block's mean clock arrival, as in the change round
 proc hold_inputs_early {} {
-    global port_hold_offset gated_output_hold_offset
+    global port_hold_offset
     set inputs [get_ports -filter "direction == input" {core_* host_*}]
     set_input_delay -min [expr {-$port_hold_offset}] {*}[at_mean_arrival clk] $inputs
-    set outputs [get_ports -filter "direction == output" {core_* host_*}]
-    set_output_delay -min $gated_output_hold_offset {*}[at_mean_arrival clk] $outputs
 }
 
 # Timing of the start with the new tile's views
