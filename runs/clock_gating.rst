@@ -39,3 +39,196 @@ registers, 119 clock gates, area 8,256.3 um2, against 18,802 cells and
 die of release 1.0's tile, puts the SRAMs, pins and grid where they were;
 the cells then fill 46.8% of the free area (release 1.0: 46.6%). Neither
 the netlist nor the outline was changed to move that figure.
+
+The tree
+--------
+
+The tree is built from the breakdown (plan, "Clock tree of release 1.3").
+``flow/l1_tile/settings_gated.tcl`` holds what differs from release 1.0,
+each with the run that decided it. The tree builder puts its root buffer at
+the root of every gated net, so with 119 gates a ``BUFx24`` root gave 93 of
+them; a ``BUFx12`` serves. ``BUFx4f`` leaves drove too weakly and the
+builder added a level (816 buffers, latest register 285 ps at SS after the
+tree); ``BUFx6f`` leaves gave 252 ps. Clock gates sit beside their
+registers, since global placement sees their nets.
+
+What failed on the way
+----------------------
+
+Runs ``g10`` to ``g18`` each changed one thing for a cause read from the
+paths, the clock arrivals or the router's markers:
+
+- ``g10``: hold repaired on the global routes, as in release 1.0. The
+  global router's clock estimate put the latest register at 361 ps,
+  against 295 ps once routed and extracted, and the repair added 1,137
+  hold buffers; on the routed tile the inputs ``rst_n`` and
+  ``cfg_region_size`` then missed setup by up to 31 ps through three of
+  them. Hold is now repaired after the tree and on extracted wires only.
+- ``g11``: every hold buffer taken out in the change round and hold
+  repaired again on the extracted wires. Slew violations followed where
+  the removed buffers had split loads; the change round now keeps them.
+- ``g13``: the register behind ``init_req_valid`` hung on a leaf 18 ps
+  after the registers' mean arrival and missed the port's budget by 14 ps,
+  since the budget counts from the mean. Registers that start an output
+  path within the setup margin now move up one buffer in the change round.
+- ``g14``: the settings of ``g13`` rebuilt from the committed scripts gave
+  the same tile: after the tree the registers spread 25.9 ps at SS (latest
+  256.2 ps), once routed and extracted 68.1 ps (latest 295.8 ps), the
+  difference being the detours of the gated branches below the merge
+  buffer gate of bank 12. Routed setup -14.0 ps, hold -37.5 ps at 148
+  ends, most of them scan inputs. The change round's incremental detailed
+  route then left 11 shorts at the corners of the channel between SRAMs 10
+  and 11.
+- ``g15``: a second detailed route on the same database left 9.
+- ``g16``: ripping up every net within 2 um of a marker and routing again
+  left 29; that variant was dropped.
+- Routing every signal net anew on the global routes of ``g15``'s failed
+  database, the clock wires kept, left none in 240 s. A change round whose
+  incremental route leaves markers now does that.
+- ``g17``: two change rounds with that fallback ended at setup -19.9 ps,
+  hold 4.1 ps and 28 slew violators: late leaves had moved up onto clock
+  gates' outputs, and a gate keeps its size, so it drove the spread loads
+  of a level. Branches no longer move onto a gate's output; the gate
+  itself may move up instead.
+- ``g18``: four rounds. Before rounds 2, 3 and 4 the tile stood at setup
+  -0.8, 4.6 and 5.1 ps, hold 5.4, 5.7 and 5.7 ps, and 9, 19 and 0 slew
+  violators; round 4 moved a single branch, which the incremental route
+  could not close (6 markers), so every signal net was routed again. The
+  run was cut off with the machine before its end. Clock moves now stop
+  after round 2, so that a later round only repairs.
+
+The routed tile (``g19``)
+-------------------------
+
+``g19`` rebuilt the tile from the committed scripts with the settings of
+``g18`` and clock moves in the first two rounds only
+(``make gated-tile``, 4 threads). After the tree the registers spread
+25.9 ps at SS (latest 256.2 ps); routed and extracted 68.1 ps (latest
+295.8 ps), setup -14.0 ps, hold -37.5 ps. The change rounds then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Clock moves
+     - New or resized cells (hold buffers)
+     - Route
+     - After the round: setup, hold (ps), slew violators
+   * - 1
+     - 10 branches, 1 port register
+     - 1,153 (879)
+     - incremental, 790 s
+     - -0.8, 5.4, 9
+   * - 2
+     - 3 branches
+     - 919 (705)
+     - incremental, 46 s
+     - 4.6, 5.7, 19
+   * - 3
+     - none
+     - 402 (281)
+     - incremental left 8 markers after 1,161 s; every signal net routed
+       anew, 522 s
+     - 4.1, 7.2, 3
+   * - 4
+     - none
+     - 264 (158)
+     - incremental, 12 s
+     - 5.5, 7.2, 0
+
+The moves brought the registers to 229.2 to 265.6 ps at SS (mean 245.4,
+spread 36.4 ps), against 230.4 to 278.4 ps (mean 244.9, spread 47.9 ps) in
+the routed tile of release 1.0, so the block's insertion delay and skew,
+set by the top's tree that stays, have room. The tile holds 29,946 logic
+cells against 27,556: 119 clock gates (33), 647 clock buffers (356) and
+4,380 hold buffers (2,176). Most of the new hold buffers are not repairs of
+failing endpoints: at the round's 5 ps margin the repair also pads every
+endpoint that meets hold narrowly, and each round padded again on the new
+wires. Their chains end on 963 scan inputs, 626 data inputs and 1,138
+other logic pins. The scan chains are stitched by place before the tree,
+so a chain often runs from a free register into one behind a gate, whose
+edge comes a gate and a leaf later; ordering the chains by gate after the
+tree would take those buffers at their cause, and is left open.
+
+The recovery
+------------
+
+The recovery stage of release 1.2 then runs on the routed tile
+(``flow/l1_tile/recover.tcl`` with ``recover_start`` of the release 1.3
+settings). With the port paths held, as release 1.2 held them, 82,147
+cells were held and 955 of the 1,086 free cells took the regular threshold
+voltage. The tile's sign-off run of that layout, ``g20``, passed every
+check but one goal: leakage 2.1353 mW against at most 2.1295, of which the
+SRAMs leak 2.062. The cells leak 0.073 mW against release 1.0's 0.067, the
+247 extra SLVT clock buffers most of the difference. ``g21`` frees the
+port paths (``GATED_RECOVER_PORT_PATHS``): 72,477 cells held and 2,492 of
+3,158 free cells to the regular threshold voltage, every worst slack and
+the count near each limit as before the recovery (SS setup 6.76 ps with
+28 endpoints within 10 ps, FF hold 6.33 ps with 44). Its sign-off run
+failed ``electrical`` on one pin: ``_21102_``, an AO332 taken from SLVT to
+RVT, drove its net at 329.5 ps against 320 at SS. The stage gave back
+changes only for slack, so ``g22`` also gives back the driver of any pin
+over a slew or load limit (``limit_drivers`` in
+``flow/common/recover.tcl``): 2,491 cells change, and that AO332 keeps its
+SLVT master. The block is laid out against the views written after it.
+
+Sign-off of the tile (``g23``)
+------------------------------
+
+``signoff run signoff/l1_tile_gated.toml -j 4 --record`` on ``g22``:
+SIGNOFF PASS, 29 checks. Power at the workload 32.560 mW, of which the
+SRAMs 20.849 (their clock pins now toggle only when their gate opens) and
+everything else 11.710 mW, against 13.709 for the tile of release 1.0
+(goal at most 12.28); leakage 2.1277 mW (at most 2.1295); SLVT share
+13.3% of the tile's cells (``make gated-checks``, vt-mix, on ``g19``'s
+recovery; at most 13.7%). Worst setup 6.1 ps and hold 6.2 ps. The LEF is
+byte for byte that of release 1.0.
+
+The block (``gt1`` to ``gt5``)
+------------------------------
+
+The block stage (``flow/l1_cluster/gated.tcl``) starts from the recovered
+block of release 1.2 with the new tile's views. Its start missed setup by
+39.5 ps at 96 endpoints on paths between tiles (a tile output now driven by
+a ``BUFx2`` into 22 fF of the top's wiring) and had 22 slew violators.
+
+- ``gt1``: one change round at the 5 ps hold margin of release 1.1. It
+  closed setup but padded 3,853 hold buffers onto endpoints that met hold
+  by 7.4 ps or more: the repair pads narrowly met endpoints whenever the
+  margin is at or above zero.
+- ``gt2``: up to three rounds, hold repaired only where it fails: 16 slew
+  buffers added, 27 cells resized (12 up, 9 down, 6 threshold voltage),
+  4 of the enlarged inverters legalized to a neighbouring site; setup
+  9.7 ps, hold 7.4 ps, no slew violator.
+- The flat check across both levels (``make gated-checks``) on ``gt2``
+  then failed hold at FF by 5.5 ps (TNS -81.6 ps) on ``core_rsp_id``
+  outputs driven from early merge registers of the tiles, where the
+  hand-off views read 44.0 ps on the same path (``core_rsp_id[182]``). The
+  flat check takes the register nearest the whole block's mean arrival,
+  tile registers counted, as the ports' reference.
+- ``gt4``: the outputs repaired as if that reference came 55 ps later.
+  The offset is not uniform across the ports: the repair added 2,255 hold
+  buffers, and was taken back.
+- ``gt5`` (as ``gt3``, on the views of ``g22``): as ``gt2``, setup
+  9.6 ps, hold 8.7 ps, 0 slew violators, 16 cells added and 27 resized.
+
+A partial sign-off run of ``gt5`` (``--only power,goals,frozen,slack``)
+passed ``frozen`` (7 items, the 4 named exceptions) and ``slack``
+(36 items, timed by the tile's Liberty views), and the goals on the size
+of the change; its power check could not run, since the tile's run was
+rewriting its report at the time. The block's whole sign-off run, its
+power figure, the flat check on ``gt5``, the hand-off checks and the
+release runs have not been run.
+
+Endpoints within 10 ps of their limit (``make gated-near-limit``, on the
+views of ``g19`` and ``gt2``, functional mode): the tile 24 at SS setup
+and 13 at FF hold in release 1.2, 11 and 44 in release 1.3; the block 1
+and 31 in release 1.2, 7 and 31 in release 1.3.
+
+Weakness found on the way: a single ``make -j`` over the tile and the top
+of release 1.0 from an empty build synthesized the top before the tile's
+timing view existed, since the view that the top's synthesis reads is
+chosen when make starts, and so gave another top (its route then broke
+the scan chains of release 1.1's stage). The flow's own targets build the
+levels in separate make runs, and then every DEF equals the recorded
+digests.

@@ -79,6 +79,26 @@ l1_tile,setup_slack_ns,0.004664
 l1_tile,synth_cells,18786
 l1_tile,timed_endpoints,16542
 l1_tile,wire_length_um,460637
+l1_tile_gated,bench_host_load_latency,6
+l1_tile_gated,bench_local_load_latency,4
+l1_tile_gated,bench_local_requests_per_cycle,64
+l1_tile_gated,bench_remote_load_latency,8
+l1_tile_gated,bench_remote_requests_per_cycle,8
+l1_tile_gated,bench_remote_uniform_requests_per_cycle,5.01
+l1_tile_gated,bench_subword_stores_per_cycle,0.5
+l1_tile_gated,cell_area_um2,3960.29
+l1_tile_gated,core_area_um2,17876.7
+l1_tile_gated,die_area_um2,18459
+l1_tile_gated,excepted_endpoints,0
+l1_tile_gated,exceptions,4
+l1_tile_gated,hold_slack_ns,0.006201
+l1_tile_gated,logic_power_mw,11.7104
+l1_tile_gated,period_ns,1.176
+l1_tile_gated,power_mw,32.5595
+l1_tile_gated,setup_slack_ns,0.006133
+l1_tile_gated,synth_cells,18568
+l1_tile_gated,timed_endpoints,16714
+l1_tile_gated,wire_length_um,479156
 l1_tile_recover,bench_host_load_latency,6
 l1_tile_recover,bench_local_load_latency,4
 l1_tile_recover,bench_local_requests_per_cycle,64
