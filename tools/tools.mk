@@ -111,8 +111,14 @@ $(GATED_TILE_BUILD)/synth.v: tools/synth.tcl constraints/l1_tile.func.sdc $(GATE
 	  threads $(TOOL_THREADS) 2> $(GATED_TILE_BUILD)/synth.log
 	@grep -h "FLOW-040\|PROOF-001" $(GATED_TILE_BUILD)/synth.log
 
-# The tile of release 1.3 against the patched RTL
-.PHONY: gated-equiv
-gated-equiv: build/gated/l1_tile/l1_tile.v
+# The tile of release 1.3 against the patched RTL, and the top's netlist after its change rounds against the RTL of
+# release 1.1, which release 1.3 leaves as it is at the top
+.PHONY: gated-equiv gated-equiv-tile gated-equiv-top
+gated-equiv: gated-equiv-tile gated-equiv-top
+gated-equiv-tile: build/gated/l1_tile/l1_tile.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
 	  EQUIV_WORK=build/gated/l1_tile/equiv sh tools/equiv.sh l1_tile $(GATED_TILE_DESIGN) $< $(GATED_TILE_BUILD)/stages scan
+
+gated-equiv-top: build/gated/l1_cluster/gated.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=build/gated/l1_cluster/equiv sh tools/equiv.sh l1_cluster $(ECO_DESIGN) $< $(ECO_TOP_BUILD)/stages scan
