@@ -30,11 +30,13 @@ except = ["rebuffer17371", "rebuffer18315", "rebuffer18316", "rebuffer19179"]
 reason = "release 1.3's change rounds size these inverters up for the new tile's output paths (INVx6 to INVx8, INVx8 to INVx11); the wider cells no longer fit their sites, so legalization moved each to the nearest free one"
 
 # Size of the top's change. With the new tile's views the start missed setup by 39.5 ps at 96 endpoints, on paths
-# between tiles, and had 22 slew violators (run gt2).
-# At most one buffer for each slew violator of the start (16 in gt2)
+# between tiles, and had 22 slew violators (run gt2). The core and host outputs are also repaired for hold with a
+# 10 ps offset, which the flat check needs on the core response outputs (run gt7).
+# At most one buffer for each of the start's 22 slew violators and one for each of the 37 core outputs that met
+# hold by less than the offset before it was applied (run gt6): 59. Run gt7 added 15 and 36.
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 59
 
 [[goal]]
 figure = "cells_removed"
@@ -60,6 +62,14 @@ max = 600
 [[goal]]
 figure = "power_mw"
 max = 292.7
+
+# The eight tiles' SRAMs draw 8 x 20.849 = 166.793 mW at the workload in release 1.3 (the tile's run g23, whose
+# SRAM clock pins toggle only when their gate opens), so the block's power outside them is its power less that
+# figure. Release 1.1 drew 115.176 mW outside its SRAMs (run s26); 90% of it is 103.66 mW.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - 166.793"
+max = 103.66
 
 [[goal]]
 figure = "leakage_power_mw"

@@ -20,11 +20,19 @@ set gated_hold_margin -0.001
 set reports [file normalize $::env(REPORTS_DIR)]
 set report $reports/gated_timing.rpt
 
-# Host and core inputs held early by the offset of the whole block's mean clock arrival, as in the change round
+# Host and core ports repaired for hold with the offset of the change round: inputs as if they arrived that much
+# earlier, as in release 1.1, and outputs as if they were captured that much later. With the tile of release 1.3
+# the flat check reads output hold 4 to 7.7 ps below these views on the core response outputs, whose tile
+# registers sit behind a clock gate 33 ps before the whole block's mean: the reference register of the flat check
+# is a tile register and shares less of the tree with them, so less pessimism comes back (run gt6, FF). Without
+# the offset 34 outputs missed hold in the flat check by up to 5.5 ps (run gt6). The repair then has 37 outputs to
+# mend, where gt4's 55 ps offset, read from the other timer's convention for the reference pin, had padded 2,255.
 proc hold_inputs_early {} {
     global port_hold_offset
     set inputs [get_ports -filter "direction == input" {core_* host_*}]
     set_input_delay -min [expr {-$port_hold_offset}] {*}[at_mean_arrival clk] $inputs
+    set outputs [get_ports -filter "direction == output" {core_* host_*}]
+    set_output_delay -min [expr {-$port_hold_offset}] {*}[at_mean_arrival clk] $outputs
 }
 
 # Timing of the start with the new tile's views
