@@ -1,4 +1,5 @@
-# Picture of a tile's clock: clock gates (red), clock buffers (yellow) and the clock nets' wires, other cells grey
+# Picture of a tile's clock: clock gates and the wires of the nets below them (green), the wires of the free tree
+# (cyan), clock buffers (yellow), other cells grey
 
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
@@ -22,7 +23,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} { lappend nets [$net getName] }
 }
-puts "picture: [llength $gates] clock gates, [llength $buffers] clock buffers, [llength $nets] clock nets"
+# Nets below a gate: its output net, and on through the clock buffers that it drives
+set gated {}
+set todo {}
+foreach name $gates {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend todo [$iterm getNet] }
+    }
+}
+while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $gated [$net getName]]} continue
+    dict set gated [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $buffers [$inst getName]] < 0} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+        }
+    }
+}
+set free [lmap name $nets { expr {[dict exists $gated $name] ? [continue] : $name} }]
+puts "picture: [llength $gates] clock gates, [llength $buffers] clock buffers, [llength $nets] clock nets,\
+    [dict size $gated] of them below a gate"
 
 # The highlight commands refuse to run in batch mode, so the offscreen viewer is opened for the drawing.
 gui::show {
@@ -32,7 +57,8 @@ gui::show {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
-    foreach name $nets { gui::highlight_net $name 2 }
+    foreach name $free { gui::highlight_net $name 2 }
+    foreach name [dict keys $gated] { gui::highlight_net $name 0 }
     foreach name $buffers { gui::highlight_inst $name 1 }
     foreach name $gates { gui::highlight_inst $name 0 }
     save_image -width $::env(WIDTH) $::env(PNG)
