@@ -22,11 +22,12 @@ set report $reports/gated_timing.rpt
 
 # Host and core ports repaired for hold with the offset of the change round: inputs as if they arrived that much
 # earlier, as in release 1.1, and outputs as if they were captured that much later. With the tile of release 1.3
-# the flat check reads output hold 4 to 7.7 ps below these views on the core response outputs, whose tile
-# registers sit behind a clock gate 33 ps before the whole block's mean: the reference register of the flat check
-# is a tile register and shares less of the tree with them, so less pessimism comes back (run gt6, FF). Without
-# the offset 34 outputs missed hold in the flat check by up to 5.5 ps (run gt6). The repair then has 37 outputs to
-# mend, where gt4's 55 ps offset, read from the other timer's convention for the reference pin, had padded 2,255.
+# the flat check reads output hold 3.3 to 7.7 ps below these views on the core response outputs within 10 ps of
+# their limit, whose tile registers sit behind a clock gate 33 ps before the whole block's mean: the flat check's
+# reference register is a tile register that shares less of the tree with them, so less pessimism comes back
+# (run gt6, FF). Without the offset 34 outputs missed hold in the flat check by up to 5.5 ps (run gt6). With it the
+# repair mends 14 endpoints with 36 buffers (run gt7), where gt4's 55 ps offset, read from the other timer's
+# convention for the reference pin, had padded 2,255.
 proc hold_inputs_early {} {
     global port_hold_offset
     set inputs [get_ports -filter "direction == input" {core_* host_*}]
