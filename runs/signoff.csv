@@ -39,6 +39,27 @@ l1_cluster_eco,setup_slack_ns,0.007217
 l1_cluster_eco,synth_cells,10003
 l1_cluster_eco,timed_endpoints,24716
 l1_cluster_eco,wire_length_um,738272
+l1_cluster_gated,bench_host_load_latency,6
+l1_cluster_gated,bench_local_load_latency,4
+l1_cluster_gated,bench_local_requests_per_cycle,64
+l1_cluster_gated,bench_remote_load_latency,8
+l1_cluster_gated,bench_remote_requests_per_cycle,8
+l1_cluster_gated,bench_remote_uniform_requests_per_cycle,5.01
+l1_cluster_gated,bench_subword_stores_per_cycle,0.5
+l1_cluster_gated,cell_area_um2,3650.51
+l1_cluster_gated,core_area_um2,167949
+l1_cluster_gated,die_area_um2,169822
+l1_cluster_gated,excepted_endpoints,84
+l1_cluster_gated,exceptions,16
+l1_cluster_gated,hold_slack_ns,0.007427
+l1_cluster_gated,logic_power_mw,99.1049
+l1_cluster_gated,max_delays_ns,3
+l1_cluster_gated,period_ns,1.176
+l1_cluster_gated,power_mw,265.898
+l1_cluster_gated,setup_slack_ns,0.00287
+l1_cluster_gated,synth_cells,10003
+l1_cluster_gated,timed_endpoints,24716
+l1_cluster_gated,wire_length_um,738403
 l1_cluster_recover,bench_host_load_latency,6
 l1_cluster_recover,bench_local_load_latency,4
 l1_cluster_recover,bench_local_requests_per_cycle,64
