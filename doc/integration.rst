@@ -115,12 +115,19 @@ the block less densely must redo that analysis.
      - Block
      - Each tile
      - Workload
+   * - ``func``, release 1.3
+     - 265.9 mW (265.898), of which 260.5 mW in the eight tiles and 5.4 mW
+       in the top's own cells and wires (run ``gb1``); 99.1 mW outside the
+       SRAMs
+     - 32.6 mW (32.560), of which 20.8 mW in its 16 SRAMs, whose clock pins
+       now toggle only when their gate opens (run ``g24``)
+     - bench ``workload``: every core loads and stores each cycle without
+       conflicts, ``clk`` at 1.176 ns and ``pclk`` at 10 ns
    * - ``func``, release 1.2
      - 304.0 mW (303.966), of which 298.6 mW in the eight tiles and 5.4 mW
        in the top's own cells and wires (run ``r21``)
      - 37.3 mW (37.320), of which 23.6 mW in its 16 SRAMs (run ``r20``)
-     - bench ``workload``: every core loads and stores each cycle without
-       conflicts, ``clk`` at 1.176 ns and ``pclk`` at 10 ns
+     - the same
    * - ``func``, releases 1.0 and 1.1
      - 304.2 mW, of which 298.7 mW in the eight tiles and 5.5 mW in the
        top's own cells and wires
@@ -133,7 +140,9 @@ the block less densely must redo that analysis.
 
 Each SRAM carries at least 1.5 mW, its Liberty figure raised to the limit's
 assumption, so the SRAM share is an estimate. Static drop with these
-currents is 0.81% on VSS and 0.63% on VDD at the block and 0.37% in a tile.
+currents is 0.81% on VSS and 0.63% on VDD at the block and 0.37% in a tile
+in release 1.2, and 0.73% at the block and 0.41% in a tile in release 1.3
+(the worse rail of each).
 
 Test
 ----
@@ -336,3 +345,24 @@ team that has integrated release 1.1 replaces the GDS, netlists, Liberty,
 SPEF and SDC files of both levels. Every worst slack of the timing views
 equals that of release 1.1, and the power table above gives the figures of
 both releases.
+
+Release 1.3
+-----------
+
+Release 1.3 has the same ports, pins, pin order, outline, LEF abstract and
+supply pins at both levels as release 1.2; both LEF files are byte for byte
+those of the earlier releases. Inside the tile, placement, clock tree,
+wiring and the order of the scan chains are new; every chain keeps its
+length. The top keeps every cell's place but four named inverters, its
+clock tree and its scan chains. ``make gated-views`` writes the views of
+both levels into ``build/gated/views/NAME/`` under the same file names as
+above. A chip team that has integrated release 1.2 replaces the GDS,
+netlists, Liberty, SPEF and SDC files of both levels; the power table above
+gives the figures of release 1.3.
+
+The tile's registers behind a clock gate take their edge a gate later than
+before; the tile's timing views carry that, and the block's latest clock
+arrival is 583.4 ps at SS against 583.2 ps in release 1.2. The block's
+worst setup slack at SS is 2.87 ps, on a path between tiles, and the hold
+margin of the core response outputs in the flat check is 0.1 ps at FF; a
+chip that adds wire or load on those outputs must check them again.

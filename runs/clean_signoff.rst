@@ -348,3 +348,15 @@ sign-off configurations and its records, passed CI in 883 s (14.7 min, as the CI
 service reported it). Release 1.2 adds nothing to ``make ci``: it changes
 neither RTL nor testbench, and the recovery runs only under ``make
 signoff``.
+
+The landing that ended at commit ``8003f2e``, which added release 1.3's
+lock, design and bench checks to ``make ci``, passed CI in 2,397 s
+(40.0 min, as the CI service reported it), twice the 20 minutes that CI
+should stay near. A local ``.ci/run`` of commit ``3e86ba2`` from a clean
+clone, with an empty ``HOME``, on the machine of ``gb1`` while two other
+sign-off runs shared it, passed in 1,281 s (21.4 min): the function runs of
+releases 1.0 and 1.1 took 6.3 min, those of release 1.3 2.5 min, the
+mutants 7.4 min and the layout, logic and own checks 5.3 min. Release 1.3
+adds 2.5 min to the checks; the rest of the service's figure was not
+traced, and its figure for the landing of release 1.3 is for the next
+record.

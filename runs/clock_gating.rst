@@ -184,7 +184,7 @@ everything else 11.710 mW, against 13.709 for the tile of release 1.0
 recovery; at most 13.7%). Worst setup 6.1 ps and hold 6.2 ps. The LEF is
 byte for byte that of release 1.0.
 
-The block (``gt1`` to ``gt5``)
+The block (``gt1`` to ``gt7``)
 ------------------------------
 
 The block stage (``flow/l1_cluster/gated.tcl``) starts from the recovered
@@ -202,28 +202,177 @@ a ``BUFx2`` into 22 fF of the top's wiring) and had 22 slew violators.
   9.7 ps, hold 7.4 ps, no slew violator.
 - The flat check across both levels (``make gated-checks``) on ``gt2``
   then failed hold at FF by 5.5 ps (TNS -81.6 ps) on ``core_rsp_id``
-  outputs driven from early merge registers of the tiles, where the
-  hand-off views read 44.0 ps on the same path (``core_rsp_id[182]``). The
-  flat check takes the register nearest the whole block's mean arrival,
-  tile registers counted, as the ports' reference.
-- ``gt4``: the outputs repaired as if that reference came 55 ps later.
-  The offset is not uniform across the ports: the repair added 2,255 hold
-  buffers, and was taken back.
+  outputs driven from the tiles' merge registers. The same path read
+  44.0 ps in the hand-off views, timed in OpenSTA.
+- ``gt4``: the outputs repaired as if the reference came 55 ps later, from
+  that 44 ps reading. The repair added 2,255 hold buffers, and was taken
+  back.
 - ``gt5`` (as ``gt3``, on the views of ``g22``): as ``gt2``, setup
   9.6 ps, hold 8.7 ps, 0 slew violators, 16 cells added and 27 resized.
 
-A partial sign-off run of ``gt5`` (``--only power,goals,frozen,slack``)
-passed ``frozen`` (7 items, the 4 named exceptions) and ``slack``
-(36 items, timed by the tile's Liberty views), and the goals on the size
-of the change; its power check could not run, since the tile's run was
-rewriting its report at the time. The block's whole sign-off run, its
-power figure, the flat check on ``gt5``, the hand-off checks and the
-release runs have not been run.
+The later runs were made from commit ``8003f2e`` rebuilt on another
+machine: ``make gated-tile`` gave the tile of ``g22`` again (2,491 cells to
+the regular threshold voltage, every round's figures as before), and its
+sign-off run ``g24`` (``signoff run signoff/l1_tile_gated.toml -j 4``)
+passed with every figure of ``g23``.
+
+- ``gt6``: ``make gated-top`` of that commit: 15 slew buffers, 27 cells
+  resized, setup 9.7 ps, hold 7.4 ps. The flat check again failed hold at
+  FF by 5.5 ps on ``core_rsp_id[182]``, TNS -81.6 ps, 34 outputs below
+  zero, every one a core response output (``core_rsp_id`` and
+  ``core_rsp_rdata``) launched by a merge register of a tile behind its
+  response gate.
+
+Why the views and the flat check differ there. The flat check runs in the
+flow's timer; the 44 ps reading came from OpenSTA. For an output's hold
+check against a ``-reference_pin``, OpenSTA takes the reference register's
+early clock arrival (350.6 ps at FF) and no reconvergence credit, and the
+flow's timer its late arrival (402.1 ps) less the credit for the tree that
+the launching register shares with it (11.4 ps): 40.1 ps apart on this
+path. Timed in the flow's timer on both sides (hand-off netlists and
+parasitics, FF, functional mode), the flat check read the 34 failing
+outputs 5.8 to 7.3 ps below the views, and the 95 outputs within 10 ps of
+their limit there 3.3 to 7.7 ps below (median over all core response
+outputs 6.9 ps). The flat reference
+is a tile register (``u_xbar.g_bank[6].u_arbiter.favoured_q[0]`` of
+``g_tile[2]``, behind an arbiter gate) that shares less of the tree with
+the launching registers than the views' reference among the top's
+registers does. The merge registers of the new tile sit behind their
+response gate about 33 ps before the whole block's mean arrival (319.7 ps
+against 353 ps at FF). In release 1.2 the flat check met hold at FF by
+7.3 ps in the functional mode and 6.1 ps in shift (``make recover-checks``,
+rebuilt here). Release 1.1's change
+round already repairs host and core inputs for hold with a 10 ps offset for
+the same kind of difference (``port_hold_offset``); the block stage of
+release 1.3 had repaired outputs without one.
+
+- ``gt7``: the block stage also repairs host and core outputs for hold as
+  if they were captured 10 ps later. In ``gt6``'s views 37 outputs met hold
+  by less than 10 ps. The first round added 15 slew buffers and 36 hold
+  buffers (14 endpoints below the offset at its start) and resized 27
+  cells; the second had nothing to repair. Setup 9.9 ps, hold 3.0 ps with
+  the offset, no slew violator. The flat check passes: setup 6.5 ps at SS,
+  hold 0.1 ps at FF on ``core_rsp_rdata[485]``, an output that the stage's
+  own timing read above the offset and the hand-off views, 5.7 ps.
+
+The stage reads its own extraction with both corners loaded, and the
+hand-off views and the flat check read the hand-off extraction one corner
+at a time, so the offset does not carry over exactly: ``core_rsp_rdata[485]``
+meets the flat check by 0.1 ps. This is the narrowest margin of release 1.3
+and is listed as a weakness in the release notes.
+
+Sign-off of the block (``gb1``)
+-------------------------------
+
+``signoff run signoff/l1_cluster_gated.toml -j 4 --record`` on ``gt7``,
+with the tile's run ``g24`` as its level: SIGNOFF PASS, 30 checks, 68.9 min.
+The block draws 265.898 mW at the workload, each tile counted with the
+32.56 mW of its own run; less the eight tiles' SRAMs (8 x 20.849 =
+166.793 mW) that is 99.105 mW outside the SRAMs, against 115.176 mW in
+release 1.1 and a target of at most 103.66 mW: 14.0% below release 1.1.
+The top's own cells leak 0.196 mW (at most 0.2958). Worst setup 2.87 ps
+(SS), hold 7.43 ps (FF), both modes and all three corners met; static
+drop 0.73%. The change: 51 cells added (15 slew buffers, 36 hold
+buffers), none removed, 27 resized, 4 moved (the four named inverters),
+480 nets routed again. The ``frozen`` check passed with those four
+exceptions, every goal passed, and the figures went to
+``runs/signoff.csv``. The mutants are those of ``m1``: the same three
+survivors (``runs/mutants.rst``).
+
+On the same layouts: ``make gated-checks`` passed (flat setup 6.5 ps at SS
+and hold 0.1 ps at FF; latest clock arrival 583.4 ps at SS against 590,
+skew 64.6 ps at SS and 51.7 ps at FF; every chain of both levels shifts;
+SLVT 11.1% of the tile's cells, 12.6% of the block's, 25.4% of the top's
+own), ``make gated-check-rules`` (0 violations of the three rules at both
+levels), ``make gated-check-abstract`` (2,237 reserved M7 tracks open; the
+block's abstract is byte for byte that of release 1.2),
+``make gated-grid-drop`` (1.47%), ``make gated-check-handoff`` (16 of 16
+worst slacks within 2 ps of sign-off, largest difference 0.97 ps) and
+``make gated-equiv`` (both netlists proved against the patched RTL).
+
+Release runs: ``signoff run signoff/l1_tile_gated.toml --release``
+(``g25``) passed, 30 checks, 35.2 min, and ``signoff run
+signoff/l1_cluster_gated.toml --release`` (``gb2``) passed, 31 checks,
+65.6 min, its ``record`` check finding the 23 recorded figures of ``gb1``
+within bounds. Both ran in the project folder, so that ``lock`` compared
+the locked files, each with an ``--out`` of its own beside the runs above.
+
+Endpoints near their limit
+--------------------------
 
 Endpoints within 10 ps of their limit (``make gated-near-limit``, on the
-views of ``g19`` and ``gt2``, functional mode): the tile 24 at SS setup
-and 13 at FF hold in release 1.2, 11 and 44 in release 1.3; the block 1
-and 31 in release 1.2, 7 and 31 in release 1.3.
+hand-off views, functional mode, setup at SS and hold at FF, timed in
+OpenSTA), release 1.2 against release 1.3 (``g22`` and ``gt7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, release 1.2
+     - Hold at FF, release 1.2
+     - Setup at SS, release 1.3
+     - Hold at FF, release 1.3
+   * - Tile
+     - 24 (worst 3.40 ps)
+     - 13 (8.71 ps)
+     - 11 (6.12 ps)
+     - 44 (6.20 ps)
+   * - Block
+     - 1 (7.22 ps)
+     - 31 (7.46 ps)
+     - 7 (2.87 ps)
+     - 34 (7.43 ps)
+
+Breakdown after the change
+--------------------------
+
+``python3 scripts/power_breakdown.py --level l1_tile --run
+build/signoff/l1_tile_gated --def build/gated/l1_tile/final.def`` on
+``g24`` (TT, bench ``workload``), against the tile of release 1.0 in the
+power recovery record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power (mW)
+   * - SRAM macros
+     - 16
+     - 19.729
+   * - Clock tree buffers and inverters
+     - 647
+     - 2.950
+   * - Clock gates
+     - 119
+     - 0.118
+   * - Registers
+     - 3,574
+     - 2.366
+   * - Hold buffers
+     - 4,380
+     - 0.539
+   * - Setup repair buffers and inverters
+     - 5,245
+     - 2.701
+   * - Slew and load repair buffers
+     - 323
+     - 0.117
+   * - Port buffers
+     - 994
+     - 0.418
+   * - Buffers and inverters of synthesis
+     - 2,920
+     - 0.415
+   * - Other logic
+     - 11,728
+     - 2.087
+
+The instances sum to 31.440 mW of the run's 32.560 mW; the rest is the
+wires' switching that the report gives to no instance. The 119 gates hold
+3,361 of the 3,574 registers and are open in 32.1% of the cycles on
+average, weighted by registers. The merge unit's 728 registers draw
+0.557 mW, the crossbar's 144 0.109 mW.
 
 Weakness found on the way: a single ``make -j`` over the tile and the top
 of release 1.0 from an empty build synthesized the top before the tile's

@@ -861,3 +861,153 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,647
      - ``clean_signoff.rst``
+   * - ``g19``
+     - release 1.3 tile from the committed scripts: clock gates of ``eco/gating/``, BUFx12 root and BUFx6f leaves, four change rounds with clock moves in the first two
+     - routed, change rounds
+     - +5.5
+     - 0
+     - +7.2
+     -
+     - 0
+     -
+     - ``clock_gating.rst``
+   * - ``g20``
+     - threshold-voltage recovery of ``g19`` with the port paths held (955 cells to RVT); its sign-off run
+     - sign-off FAIL: leakage 2.1353 mW against 2.1295
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``g21``
+     - recovery with the port paths free (2,492 cells to RVT); its sign-off run
+     - sign-off FAIL: one pin at 329.5 ps against 320 (``electrical``)
+     - +6.8
+     - 0
+     - +6.3
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``g22``
+     - recovery also gives back the driver of a pin over a slew or load limit (2,491 cells to RVT)
+     - recovered tile
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``g23``
+     - ``signoff run signoff/l1_tile_gated.toml -j 4 --record`` on ``g22``
+     - SIGNOFF PASS, 29 checks; 32.560 mW, 11.710 mW outside the SRAMs
+     - +6.1
+     - 0
+     - +6.2
+     -
+     - 0
+     - 9,578
+     - ``clock_gating.rst``
+   * - ``gt1``
+     - block of release 1.2 with the tile of ``g19``: one change round at a 5 ps hold margin
+     - routed block
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``gt2``
+     - up to three change rounds, hold repaired only where it fails
+     - routed block; flat check FAIL, hold -5.5 ps at FF
+     - +9.7
+     - 0
+     - +7.4
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``gt4``
+     - outputs repaired for hold as if captured 55 ps later (2,255 hold buffers)
+     - routed block, taken back
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``gt5``
+     - as ``gt2`` on the views of ``g22``; partial sign-off (``power``, ``goals``, ``frozen``, ``slack``)
+     - routed block
+     - +9.6
+     - 0
+     - +8.7
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``g24``
+     - commit ``8003f2e`` rebuilt on another machine: ``make gated-tile`` gave ``g22`` again; ``signoff run signoff/l1_tile_gated.toml -j 4``
+     - SIGNOFF PASS, 30 checks, 28.4 min; every figure of ``g23``
+     - +6.1
+     - 0
+     - +6.2
+     -
+     - 0
+     - 9,578
+     - ``clock_gating.rst``
+   * - ``gt6``
+     - ``make gated-top`` of commit ``8003f2e`` on the views of ``g24``
+     - routed block; flat check FAIL, hold -5.5 ps at FF on 34 core response outputs
+     - +9.7
+     - 0
+     - +7.4
+     -
+     -
+     -
+     - ``clock_gating.rst``
+   * - ``gt7``
+     - host and core outputs repaired for hold with the 10 ps offset of the inputs (36 hold buffers)
+     - routed block; flat check PASS, hold +0.1 ps at FF
+     - +9.9
+     - 0
+     - +3.0 (with the offset)
+     -
+     -
+     - 3,650.5
+     - ``clock_gating.rst``
+   * - ``gb1``
+     - ``signoff run signoff/l1_cluster_gated.toml -j 4 --record`` on ``gt7``
+     - SIGNOFF PASS, 30 checks, 68.9 min; 265.898 mW, 99.105 mW outside the SRAMs
+     - +2.9
+     - 0
+     - +7.4
+     -
+     - 0
+     - 3,650.5
+     - ``clock_gating.rst``
+   * - ``g25``
+     - ``--release`` run of the tile of ``g24``
+     - release PASS, 30 checks, 35.2 min
+     - +6.1
+     - 0
+     - +6.2
+     -
+     - 0
+     - 9,578
+     - ``clock_gating.rst``
+   * - ``gb2``
+     - ``--release`` run of the block of ``gb1``
+     - release PASS, 31 checks, 65.6 min
+     - +2.9
+     - 0
+     - +7.4
+     -
+     - 0
+     - 3,650.5
+     - ``clock_gating.rst``
