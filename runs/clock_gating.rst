@@ -374,6 +374,51 @@ wires' switching that the report gives to no instance. The 119 gates hold
 average, weighted by registers. The merge unit's 728 registers draw
 0.557 mW, the crossbar's 144 0.109 mW.
 
+Steps, savings and costs
+------------------------
+
+Each step against the layouts of release 1.2 (runs ``r20`` and ``r21``,
+whose tile is that of release 1.0 recovered); power at TT at the workload,
+slack in ps at sign-off, endpoints within 10 ps of their limit on the
+hand-off views (SS setup and FF hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Power
+     - Cells
+     - Slack
+     - Near the limit
+   * - Clock gates and the new tile, with its recovery (``g22``, judged in
+       ``g24``)
+     - tile 37.320 to 32.560 mW; outside its SRAMs 13.697 to 11.710 mW
+       (-1.987 mW), its SRAMs 23.623 to 20.849 mW; leakage 2.126 to
+       2.128 mW
+     - 27,540 to 29,930 placed: gates 33 to 119, clock buffers 356 to
+       647, hold buffers 2,176 to 4,380
+     - setup +4.7 to +6.1, hold +9.0 to +6.2
+     - 24 and 13 to 11 and 44
+   * - Recovery of the new tile alone (``g22`` against ``g19``)
+     - leakage 2.1353 mW with the port paths held (``g20``) to 2.1277 mW
+     - 2,491 cells to the regular threshold voltage, none added
+     - every worst slack of the stage's own timing kept
+     - as before the recovery in the stage's own timing
+   * - Block stage on the new tile's views (``gt7``, judged in ``gb1``)
+     - block 303.966 to 265.898 mW; outside the SRAMs 114.982 to 99.105 mW;
+       the top's own cells and wires 5.406 to 5.422 mW, leakage 0.196 mW
+       both
+     - 51 added, 27 resized, 4 moved, 480 nets routed again
+     - setup +7.2 to +2.9, hold +7.5 to +7.4; flat hold +6.1 to +0.1
+     - 1 and 31 to 7 and 34
+
+The plan's estimate was 1.7 mW a tile from the gates and up to 1.4 mW
+from the tree; the tile's power outside its SRAMs fell by 2.0 mW, and its
+SRAMs, whose clock pins now toggle only behind their gates, by 2.8 mW more,
+which the block's target does not count. Eight tiles give 15.9 mW of the
+block's 15.877 mW fall outside the SRAMs; the top's own change added
+0.016 mW.
+
 Weakness found on the way: a single ``make -j`` over the tile and the top
 of release 1.0 from an empty build synthesized the top before the tile's
 timing view existed, since the view that the top's synthesis reads is
