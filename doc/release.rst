@@ -1,6 +1,144 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 takes power out at its causes: registers clocked in every cycle
+and a clock tree whose leaves toggle whether or not their registers need
+the edge. Function, ports, registers and the interface page are those of
+release 1.1; the testbench is the locked one, unchanged.
+
+* The RTL: ``eco/gating/clock_gates.rtl.patch`` applies after the patches of
+  release 1.1 to a copy of the sources (``make gated-src``) and adds 86
+  clock gates a tile, each an ``l1_clock_gate``, on the remote response
+  merge buffer, the crossbar arbiters, the incoming request path and the
+  response return stages (plan, "Clock gating of release 1.3"; review,
+  "Release 1.3 clock gating"). With the 33 gates of release 1.0 the tile has
+  119.
+* The tile (``make gated-tile``) is laid out again from synthesis of that
+  RTL with the floorplan script of release 1.0 and its die: outline, pins,
+  pin order, SRAM placement and grid are those of release 1.0, and the LEF
+  is byte for byte that of release 1.0. Placement and clock tree are new:
+  the gates sit beside their registers, the tree has ``BUFx12`` at its root
+  and ``BUFx6f`` leaves, and the change rounds move late branches up.
+  Threshold-voltage recovery as in release 1.2 follows, with the port paths
+  free.
+* The block (``make gated-top``) is the recovered block of release 1.2
+  with the new tile's views; a scripted stage on its routed database adds
+  buffers and resizes cells where the new tile's ports call for it.
+  Ports, pins, pin order, outline, tile places, every other cell's place
+  and the top's clock tree stay.
+* ``make gated-views`` writes the hand-off views of both levels under
+  ``build/gated/views``. ``signoff/l1_tile_gated.toml`` and
+  ``signoff/l1_cluster_gated.toml`` judge the two levels with the locked
+  limits of each; their ``[frozen]`` tables start from the routed tile of
+  release 1.0 (ports, pins, pin order, outline) and from the recovered
+  block of release 1.2 (ports, pins, pin order, outline, placement, clock
+  tree, with four inverters named that the stage sized up and legalized
+  beside their sites).
+* ``make tile top``, ``make eco-top`` and ``make recover`` still build
+  releases 1.0, 1.1 and 1.2 to the recorded DEF digests.
+
+``runs/clock_gating.rst`` records the plan's estimates, the runs, what
+failed, the breakdown after the change and the endpoints near their limit.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Measured in the sign-off runs ``g24`` (tile) and ``gb1`` (block) and by
+``make gated-checks`` and the other ``gated-*`` targets, against release 1.2
+(runs ``r20`` and ``r21``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Block power at TT, bench ``workload`` (sign-off)
+     - 303.966 mW
+     - 265.898 mW
+   * - Power outside the SRAMs (target at most 103.66 mW)
+     - 114.982 mW, not met
+     - 99.105 mW, met (14.0% below release 1.1's 115.176 mW)
+   * - Tile power, and outside its SRAMs
+     - 37.320 mW, 13.697 mW
+     - 32.560 mW, 11.710 mW
+   * - Leakage of the tile and of the top's own cells
+     - 2.126 mW, 0.196 mW
+     - 2.128 mW, 0.196 mW
+   * - SLVT share of the block, tile and top's own cells
+     - 14.4%, 12.9%, 25.4%
+     - 12.6%, 11.1%, 25.4%
+   * - Worst setup slack, SS: tile, block, flat
+     - +4.7, +7.2, +8.0 ps
+     - +6.1, +2.9, +6.5 ps
+   * - Worst hold slack, FF: tile, block, flat
+     - +9.0, +7.5, +6.1 ps
+     - +6.2, +7.4, +0.1 ps
+   * - Endpoints within 10 ps, SS setup and FF hold, hand-off views: tile, block
+     - 24 and 13, 1 and 31
+     - 11 and 44, 7 and 34
+   * - Latest clock arrival and skew, SS (limits 590 and 100 ps)
+     - 583.2 ps and 64.4 ps
+     - 583.4 ps and 64.6 ps
+   * - Static drop at sign-off: tile, block; grid drop with fill
+     - 0.37%, 0.81%; 1.47%
+     - 0.41%, 0.73%; 1.47%
+   * - Design rule violations, violations of the three rules
+     - 0 and 0
+     - 0 and 0
+   * - Hand-off SDC against sign-off
+     - 16 of 16 within 2 ps
+     - 16 of 16 within 2 ps (largest 0.97 ps)
+   * - Tile cells: logic, clock gates, clock buffers, hold buffers
+     - 27,540 placed; 33, 356, 2,176
+     - 29,930 placed; 119, 647, 4,380
+   * - Cells changed at the top
+     - 4,168 resized; none added, removed or moved
+     - 51 added (15 slew, 36 hold buffers), 27 resized, 4 moved, none removed; 480 nets routed again
+
+Still open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flat check's hold margin at FF is 0.1 ps, on ``core_rsp_rdata[485]``
+  in both modes: the block stage repairs host and core outputs with a
+  10 ps hold offset, read from the spread between the flat check and the
+  views, but the stage times its own extraction with both corners loaded,
+  so that output met the offset there and 5.7 ps in the hand-off views. A
+  later change of the top should repair outputs on the flat check's own
+  figures. Sign-off does not time across the levels (levels page, Not
+  judged); the flat check is the project's own.
+* The block's worst setup slack at SS is 2.87 ps at sign-off, against
+  7.2 ps in release 1.2, on a path between tiles; the stage's own timing
+  read 9.9 ps.
+* The tile holds 4,380 hold buffers against 2,176 in release 1.0: the
+  repair pads narrowly met endpoints, and the scan chains, stitched by
+  place before the tree, cross from free registers into gated branches.
+  Ordering the chains by gate after the tree is left open.
+* Endpoints within 10 ps of their limit at FF hold rose from 13 to 44 in
+  the tile and from 31 to 34 in the block; at SS setup they fell from 24
+  to 11 in the tile and rose from 1 to 7 in the block.
+* Three mutants survive (``runs/mutants.rst``): one of a new enable that
+  only wastes power, two as in earlier releases.
+* A ``make signoff`` from a clean clone of commit ``3e86ba2`` (run ``s31``,
+  118.1 min) rebuilt every release to the same DEF digests and passed every
+  level and own check but one: the block's ``record`` check, since the
+  block's recorded figures came in the next commit; its 21 figures equal
+  those of ``gb1``, and the block's run repeated on those layouts with the
+  records in place (``gb3``) passed, 30 checks (``runs/clean_signoff.rst``).
+  A whole ``make signoff``
+  of the commit that holds the records has not been run.
+* CI passed the landing that added release 1.3's checks in 2,397 s, twice
+  the 20 minutes that it should stay near; a local run of the same checks
+  took 1,281 s (``runs/clean_signoff.rst``, CI wall time). The cause of the
+  difference was not traced.
+* Everything listed for releases 1.2, 1.1 and 1.0 below still holds for the
+  new levels. Sign-off's rule deck ran on its drawn sample of windows (40
+  of the tile's 196, 348 of the block's 1,740); the other windows were not
+  run.
+
 Release 1.2
 -----------
 

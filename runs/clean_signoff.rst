@@ -323,6 +323,73 @@ found its 23 items within bounds.
 
 The recovered tile's release run is ``r22``, which passed (30 checks).
 
+``s31`` and ``gb3``: release 1.3
+-------------------------------
+
+Commit ``3e86ba2``: release 1.2 with the clock gates, the new tile, the
+block stage and the sign-off configurations of release 1.3. ``make
+signoff`` from a clean clone, with a new, empty build folder, took
+118.1 min (7,088 s) on the machine of ``gb1``, beside the release run
+``gb2`` and a local CI run: about 46 min for the builds of every release
+and their views, 25 min for the tile's sign-off, 36 min for the block's and
+11 min for the own checks. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS l1_tile_gated: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for l1_cluster_gated: run once with --record, and commit it
+   SIGNOFF FAIL l1_cluster_gated (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+   flat-timing   PASS  PASS: no negative slack in any mode or corner
+   clock-levels  PASS  PASS: latency and skew within target at SS and FF
+   scan-shift    PASS  PASS: every chain of both levels shifts the pattern at its listed length
+   vt-mix        PASS  PASS: the block at most 16.7%, the tile at most 13.7%
+   check_abstract: PASS, 9898 rectangles read, 2237 reserved M7 tracks checked, VDD and VSS pinned on M8 and M9
+   PASS: 0 of 16 slacks differ from sign-off by more than 2.0 ps or could not be read
+   signoff: failed: l1_cluster_gated
+
+The proofs of both new netlists against the patched RTL (``make
+gated-equiv``) passed. The block's run failed on ``record`` alone: the figures of ``gb1`` were
+committed in the next commit, so commit ``3e86ba2`` holds no row for the
+block, and sign-off treats a missing row as a fault. Every other check of
+the block passed, and its 21 figures equal the rows of ``gb1`` that the
+next commit added. The endpoints near their limit came out as in
+``runs/clock_gating.rst``, and the flat check read setup 6.5 ps at SS and
+hold 0.1 ps at FF, as on ``gt7``. Every DEF of the clean build has the
+digest of the build that ``gb1`` judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits
+   * - ``build/l1_tile/final.def``
+     - ``0fc6b20d8cea7412``
+   * - ``build/l1_cluster/final.def``
+     - ``a2d777be37f9ebc5``
+   * - ``build/eco/l1_cluster/final.def``
+     - ``6dc1fc8151cdafe9``
+   * - ``build/recover/l1_tile/final.def``
+     - ``5c013dc8541d3e96``
+   * - ``build/recover/l1_cluster/final.def``
+     - ``5fe6f2e05849ca17``
+   * - ``build/gated/synth/synth.v``
+     - ``efd21c14ed394c8f``
+   * - ``build/gated/l1_tile/final.def``
+     - ``acae001d9c159a91``
+   * - ``build/gated/l1_cluster/final.def``
+     - ``99f43f2ef40e17e1``
+
+Releases 1.0 to 1.2 thus rebuild to the digests of ``s30``. In the same clone, brought up to
+commit ``b39ff48``, which adds only records and documents to ``3e86ba2``,
+``signoff run signoff/l1_cluster_gated.toml -j 8`` on the layouts of
+``s31`` (run ``gb3``, 32.4 min) ended ``SIGNOFF PASS l1_cluster_gated: 30
+passed``, its ``record`` check finding the 23 figures of ``gb1`` within
+bounds.
+
+A whole ``make signoff`` of the commit that holds the records of release
+1.3 has not been run; from these figures it takes about two hours here.
+
 Further draws of the rule deck's windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1011,3 +1011,23 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,650.5
      - ``clock_gating.rst``
+   * - ``s31``
+     - ``make signoff`` from a clean clone of commit ``3e86ba2`` (release 1.3's build inputs and configurations), 118.1 min (7,088 s)
+     - tile PASS (29 checks); block FAIL on ``record`` alone (no row yet for it in that commit), 29 checks passed, 21 figures equal to ``gb1``'s; every own check passes; every DEF at its recorded digest
+     - +2.9
+     - 0
+     - +7.4
+     -
+     - 0
+     - 3,650.5
+     - ``clean_signoff.rst``
+   * - ``gb3``
+     - the block's sign-off run repeated on the layouts of ``s31``, the clone at commit ``b39ff48``
+     - SIGNOFF PASS, 30 checks, 32.4 min; ``record`` 23 of 23
+     - +2.9
+     - 0
+     - +7.4
+     -
+     - 0
+     - 3,650.5
+     - ``clean_signoff.rst``

@@ -12,28 +12,34 @@ block, and is closed under the product's manufacturability rules.
 
 ![Routed block: the eight tiles as grey outlines, the top's own logic cells (cyan) and buffers and inverters (red) in the spine and channels, and the block's pins (yellow) along its edges](doc/l1_cluster_routed.png)
 
-**Status: release 1.2, power recovery, with its power target open.**
-`make recover-tile` and `make recover-top` give the regular threshold
-voltage to cells with slack to spare, without moving a wire: 615 cells in
-the routed tile of release 1.0 and 4,168 in the top of the changed block of
-release 1.1. Every worst slack of both levels, and of the flat check across
-them, stays as in release 1.1 in both modes and at all three corners, and
-every other target of release 1.1 holds on the recovered layouts. The
-recovered tile ended SIGNOFF PASS (29 checks, `signoff/l1_tile_recover.toml`,
-run `r20`), and its release run `r22` passed (30 checks). The recovered
-block ended SIGNOFF OPEN (`signoff/l1_cluster_recover.toml`, run `r21`):
-every check passed but the two power goals. It draws 303.966 mW, 114.982 mW
-of it outside the SRAMs, against the target of at most 103.66 mW (10% below
-release 1.1's 115.176 mW). Three attempts, recorded in
-`runs/power_recovery.rst` with the breakdown of the block's power, found no
-way to that target within the layouts and margins of release 1.1, so it
-stands in `signoff/pending` with its best figure, and the block's release
-run cannot pass while it is open. The largest candidate lies in the RTL,
-for a later release: clock gates on the 1,016 registers of each tile that
-are clocked every cycle. `doc/release.rst` lists what release 1.2 changed
-and what stays open.
-Release 1.2 is commit `b5080f4`. A `make signoff` from a clean checkout
-of it, run `s30`, took 326.0 min and ended with no level and no check failing: SIGNOFF PASS for the tile, the block of 1.0, the changed block and the recovered tile, the recovered block OPEN on its two power goals only, every figure as in `r20` and `r21`; the recovered
+**Status: release 1.3, clock gating and a new tile, signed off at both levels.**
+Release 1.3 adds 86 clock gates a tile in the RTL (a patch in `eco/gating/`,
+applied after release 1.1's), lays the tile out again inside the outline,
+pins, pin order, SRAM placement and grid of release 1.0 (`make gated-tile`),
+and drops it into the recovered block of release 1.2, whose top changes only
+by a scripted stage (`make gated-top`): 51 cells added, 27 resized, 4 moved.
+The new tile ended SIGNOFF PASS (30 checks, `signoff/l1_tile_gated.toml`,
+run `g24`) and the new block SIGNOFF PASS (30 checks,
+`signoff/l1_cluster_gated.toml`, run `gb1`). The block draws 265.898 mW at
+the sign-off workload, 99.105 mW of it outside the SRAMs, 14.0% below
+release 1.1's 115.176 mW (target at most 103.66 mW). The release runs of both
+(`--release`, runs `g25` and `gb2`) passed. `runs/clock_gating.rst` records the runs, what failed
+and the breakdown after the change, and `doc/release.rst` what release 1.3
+changed and what stays open. Release 1.3's build inputs and configurations
+are those of commit `3e86ba2`; a `make signoff` from a clean clone of it,
+run `s31`, took 118.1 min, rebuilt every release to the recorded DEF
+digests and passed every level and own check but the block's `record`
+check, whose rows came in the next commit; the block's run repeated on
+those layouts with the records in place, `gb3`, passed
+(`runs/clean_signoff.rst`).
+
+Release 1.2, commit `b5080f4`, gave the regular threshold voltage to cells
+with slack to spare in the routed tile of release 1.0 and in the top of
+release 1.1 (`make recover`), without moving a wire: its recovered tile
+passed and its recovered block ended SIGNOFF OPEN on the power target,
+114.982 mW outside the SRAMs, which stays in `signoff/pending` for that
+configuration (`runs/power_recovery.rst`). A `make signoff` from a clean
+checkout of that commit, run `s30`, took 326.0 min and ended with no level and no check failing: SIGNOFF PASS for the tile, the block of 1.0, the changed block and the recovered tile, the recovered block OPEN on its two power goals only, every figure as in `r20` and `r21`; the recovered
 block's release run `r23` failed on the two open power goals alone (`runs/clean_signoff.rst`).
 
 Release 1.1 adds the `LOCK` register to the APB
@@ -63,48 +69,47 @@ exactly, and `signoff/l1_tile.toml` and `signoff/l1_cluster.toml` judge it.
 
 ## Targets and results
 
-The figures are those of release 1.2: the recovered tile from its sign-off
-run `r20`, the recovered block from its sign-off run `r21`, and the
-project's own checks on the same layouts (`make recover-checks` and the
-other `recover-*` targets), unless another source is named. Figures of the
-bench and of the RTL are those of release 1.1, whose RTL and testbench
-release 1.2 keeps; sign-off runs the bench, coverage and mutants again in
-`r20` and `r21` with the same results. Figures marked *estimate* rest on the
-SRAM's typical-only Liberty view or its abstract (timing page, Figures that
-are estimates). `doc/release.rst` sets the block's figures of the releases
-side by side, `runs/runs.rst` lists every layout and sign-off run, and
-`runs/signoff.csv` holds the recorded sign-off figures.
+The figures are those of release 1.3: the new tile from its sign-off run
+`g24`, the new block from its sign-off run `gb1`, and the project's own
+checks on the same layouts (`make gated-checks` and the other `gated-*`
+targets), unless another source is named. Figures of the bench are those
+that sign-off measured on the patched RTL in `gb1`; the locked testbench is
+unchanged. Figures marked *estimate* rest on the SRAM's typical-only
+Liberty view or its abstract (timing page, Figures that are estimates).
+`doc/release.rst` sets the figures of the releases side by side,
+`runs/runs.rst` lists every layout and sign-off run, and `runs/signoff.csv`
+holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0, and none lower than in release 1.1 | tile +4.7 ps; block +7.2 ps; flat across both levels +8.0 ps (*estimate* on paths through a bank); each as in release 1.1 | sign-off (`timing`, `goals`); `make recover-checks` (`flat-timing`) |
-| Hold at FF and SS, 8 ps | slack >= 0, and none lower than in release 1.1 | tile +9.0 ps; block +7.5 ps (7.46); flat +6.1 ps (*estimate* on paths through a bank); each as in release 1.1 | sign-off; `make recover-checks` |
-| Worst slack of each mode and corner | none lower than in release 1.1 | equal at both levels in `func` and `shift` at SS, TT and FF, and in the flat check at SS and FF | sign-off (`goals`), `make recover-checks` |
-| Endpoints within 10 ps of their limit | stated before and after | unchanged: tile 61 at SS setup and 19 at FF hold, top 1 and 31 | the recovery stages' own timing (`runs/power_recovery.rst`) |
+| `clk` 850 MHz, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | slack >= 0 | tile +6.1 ps; block +2.9 ps (2.87); flat across both levels +6.5 ps (*estimate* on paths through a bank) | sign-off (`slack`); `make gated-checks` (`flat-timing`) |
+| Hold at FF and SS, 8 ps | slack >= 0 | tile +6.2 ps; block +7.4 ps (7.43); flat +0.1 ps (*estimate* on paths through a bank) | sign-off; `make gated-checks` |
+| Endpoints within 10 ps of their limit | stated before and after | tile 24 at SS setup and 13 at FF hold in release 1.2, 11 and 44 in release 1.3; block 1 and 31, then 7 and 34 | `make gated-near-limit` (hand-off views, functional mode) |
 | `pclk` 100 MHz asynchronous; scan shift 100 MHz | both modes timed | `func` and `shift` at SS, TT and FF | sign-off |
-| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 583.2 ps at SS, 411.0 ps at FF | `make recover-checks` (`clock-levels`) |
-| Skew across the hierarchy | <= 100 ps | 64.4 ps at SS, 52.8 ps at FF | `make recover-checks` (`clock-levels`) |
-| Power outside the SRAMs, TT, functional workload | at most 103.66 mW, 10% below release 1.1's 115.176 mW | not met, pending: 114.982 mW (tile 13.697 mW outside its SRAMs; release 1.1: 13.709) | sign-off (`power`, `goals`) |
-| Power at TT, functional workload | block at most 292.7 mW | not met, pending: block 303.966 mW (release 1.1: 304.160), tile 37.320 mW (37.332) (*estimate*: SRAM share) | sign-off (`power`, `goals`) |
-| Leakage at TT | no higher than in release 1.1 | tile 2.126 mW (2.129), top's own cells 0.196 mW (0.296) | sign-off (`power`, `goals`) |
-| SLVT share | <= 28% of cells, and no higher than in release 1.1 | block 14.4% (16.7%), tile 12.9% (13.7%), top's own cells 25.4% (39.4%) | `make recover-checks` (`vt-mix`) |
-| Size of the change | the goals of `signoff/l1_tile_recover.toml` and `signoff/l1_cluster_recover.toml` | tile 615 cells resized, top 4,168; none added, removed or moved, no net routed again | sign-off (`frozen`, `goals`) |
+| Insertion delay, block clock pin to every flop and SRAM clock pin | <= 590 ps | 583.4 ps at SS, 411.1 ps at FF | `make gated-checks` (`clock-levels`) |
+| Skew across the hierarchy | <= 100 ps | 64.6 ps at SS, 51.7 ps at FF | `make gated-checks` (`clock-levels`) |
+| Power outside the SRAMs, TT, functional workload | at most 103.66 mW, 10% below release 1.1's 115.176 mW | 99.105 mW (tile 11.710 mW outside its SRAMs; release 1.1: 13.709) | sign-off (`power`, `goals`) |
+| Power at TT, functional workload | block at most 292.7 mW | block 265.898 mW (release 1.1: 304.160), tile 32.560 mW (37.332) (*estimate*: SRAM share) | sign-off (`power`, `goals`) |
+| Leakage at TT | no higher than in release 1.1 | tile 2.128 mW (2.129), top's own cells 0.196 mW (0.296) | sign-off (`power`, `goals`) |
+| SLVT share | <= 28% of cells, and no higher than in release 1.1 | block 12.6% (16.7%), tile 11.1% (13.7%), top's own cells 25.4% (39.4%) | `make gated-checks` (`vt-mix`) |
+| Size of the top's change | the goals of `signoff/l1_cluster_gated.toml` | 51 cells added, none removed, 27 resized, 4 moved (each named), 480 nets routed again | sign-off (`frozen`, `goals`) |
 | Local requests per cycle, conflict-free | 64 | 64 | bench `workload` |
 | Remote requests per cycle, permutation of tiles | 8 | 8 (uniform random targets: 5.01) | bench `remote` |
 | Local load latency | <= 5 cycles | 4 | bench `latency` |
 | Remote load latency | <= 9 cycles | 8 (host: 6) | bench `latency` |
-| Starting utilization of the tile | 47% | 46.6% (53.3% routed) | `make checks` (`utilization`) on release 1.0, whose placement release 1.2 keeps |
-| Outline | tile <= 18,500 um2, block <= 170,000 um2 | 18,459 um2 (135.648 x 136.080 um); 169,822 um2 (572.832 x 296.460 um) | sign-off (`goals`) |
-| Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) on release 1.0, whose floorplan release 1.2 keeps |
-| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.37%; block 0.81% with every tile at its run's 37.3 mW (*estimate*: SRAM current); grid of the routed block with fill 1.47% (release 1.1: 1.85%) | sign-off (`ir`); `make recover-grid-drop` |
-| Design rules; manufacturability rules | 0 violations | 0 at both levels on the windows that sign-off draws (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make recover-check-rules` |
-| Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked; the abstract is that of release 1.0 | `make recover-check-abstract` |
-| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 16 of 16 worst slacks (both levels, both modes, SS and FF), largest difference 1.48 ps | `make recover-check-handoff` |
-| Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make recover-checks` (`scan-shift`) |
-| Size | about 215,000 cells, 128 SRAMs | 249,149 placed cells (tile 27,540, top's own 28,829) and 128 SRAMs; synthesis 18,786 per tile | `make recover-checks` (`vt-mix`), sign-off (`size`) |
+| Starting utilization of the tile | 47% | 46.8% from the new tile's cell area in the kept outline (release 1.0: 46.6%) | the floorplan stage of `make gated-tile` (`runs/clock_gating.rst`) |
+| Outline | tile <= 18,500 um2, block <= 170,000 um2 | 18,459 um2 (135.648 x 136.080 um); 169,822 um2 (572.832 x 296.460 um); both LEFs those of earlier releases byte for byte | sign-off (`goals`) |
+| Top channels | <= 12 um | 11.88 um (spine) | `make checks` (`channels`) on release 1.0, whose floorplan every release keeps |
+| Static IR drop, 1.5 mW per SRAM | 0.5% tile, 2.5% block | tile 0.41%; block 0.73% with every tile at its run's 32.56 mW (*estimate*: SRAM current); grid of the routed block with fill 1.47% | sign-off (`ir`); `make gated-grid-drop` |
+| Design rules; manufacturability rules | 0 violations | 0 at both levels on the windows that sign-off draws (*estimate* inside the SRAM, which has no layout); 0 of 3 project rules | sign-off (`drc`); `make gated-check-rules` |
+| Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked; the abstract is that of release 1.0 | `make gated-check-abstract` |
+| Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 16 of 16 worst slacks (both levels, both modes, SS and FF), largest difference 0.97 ps | `make gated-check-handoff` |
+| Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make gated-checks` (`scan-shift`) |
+| Size | about 215,000 cells, 128 SRAMs | 268,320 placed cells (tile 29,930, top's own 28,880) and 128 SRAMs; synthesis 18,568 per tile | `make gated-checks` (`vt-mix`), sign-off (`size`) |
 | Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 95.6%; block 29 of 30, 99.5% / 97.6% (three survivors, `runs/mutants.rst`) | sign-off |
+| Equivalence with the patched RTL | proved | both netlists of release 1.3 | sign-off (`equiv`, `rtl`); `make gated-equiv` |
 | `LOCK` register (release 1.1) | as specified | bench run `mapping,lock` passes on the patched RTL; a lock that a write of 0 clears and a lock that refuses reads both fail it | sign-off (`bench`, `faults`) of release 1.1 |
-| Remote response buffer | no overflow | at most 3 of 8 entries valid in every bench run of release 1.0, whose tile logic releases 1.1 and 1.2 leave as it is | `make checks` (`rsp-bound`) |
+| Remote response buffer | no overflow | at most 3 of 8 entries valid in every bench run of release 1.0 | `make checks` (`rsp-bound`) |
 
 The design of each level is described in `doc/tile_layout.rst` and
 `doc/top_layout.rst`.
@@ -113,17 +118,20 @@ The design of each level is described in `doc/tile_layout.rst` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, its lock, design and bench checks of release 1.1, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
+| `make ci` | The checks of every landing, which `.ci/run` calls: sign-off's lock, design, bench and coverage checks of both levels and its mutants, its lock, design and bench checks of release 1.1, the same of release 1.3's block and the lock and design checks of its tile, the tile through placement with the placement gate and the floorplan check, early sign-off of both levels and equivalence of the placed tile with the RTL |
 | `make tile top` | Both levels of release 1.0 from synthesis to GDS: floorplan, power grid, scan, placement, clock tree, routing and the change round |
 | `make eco-src`, `make eco-top`, `make eco-views` | Release 1.1: the patches of `eco/` applied to a copy of the RTL and testbench, the change on the routed block of release 1.0 with its GDS, and the changed block's views |
 | `make eco-checks`, `eco-check-rules`, `eco-grid-drop`, `eco-check-abstract`, `eco-check-handoff`, `eco-equiv` | The project's own checks on the changed block (flat timing, clock levels and scan shift; the three rules; the grid drop; the abstract; the hand-off SDC), and its proof against the patched RTL |
 | `make recover`, `make recover-views` | Release 1.2: the power recovery of the routed tile of release 1.0 and of the changed block of release 1.1 with the recovered tile, their GDS, and the views of both recovered levels |
 | `make recover-checks`, `recover-check-rules`, `recover-grid-drop`, `recover-check-abstract`, `recover-check-handoff`, `recover-equiv` | The project's own checks on the recovered block, as those of the changed block, and the proof of both recovered netlists against the RTL |
+| `make gated-src`, `make gated-tile`, `make gated-top`, `make gated-views` | Release 1.3: the clock gates of `eco/gating/` applied to the copy of release 1.1, the new tile in the outline of release 1.0 with its recovery, GDS and views, the recovered block of release 1.2 with the new tile and the top's change stage, and the hand-off views of both levels |
+| `make gated-checks`, `gated-check-rules`, `gated-grid-drop`, `gated-check-abstract`, `gated-check-handoff`, `gated-near-limit`, `gated-equiv` | The project's own checks on release 1.3, as those of release 1.2, the endpoints within 10 ps of their limit before and after, and the proofs of both new netlists against the patched RTL |
 | `make top-grid-drop` | The static drop of the placed top's supply grid at the bump points, before routing (`top-grid-drop-bad` must fail) |
 | `make views` | The hand-off views of both levels: GDS, LEF, netlist, and Liberty, SPEF and plain SDC per corner, with the rule-check reports (`doc/integration.rst` lists them) |
 | `make checks` | The project's own checks beside sign-off |
 | `make check-abstract`, `make check-handoff` | The block's abstract against the reserved M7 tracks, and the hand-off SDC in plain OpenSTA against the sign-off figures (each has a `-bad` case that must fail) |
-| `make signoff` | Both levels of release 1.0, the change of release 1.1 and the recovery of release 1.2 rebuilt to GDS and views with the rule check and the grid drop run, the sign-off command on the tile, the three blocks and the recovered tile, then the project's own checks on each block |
+| `make signoff` | Every release rebuilt to GDS and views (release 1.0, the change of release 1.1, the recovery of release 1.2 and the new levels of release 1.3) with the rule check and the grid drop run, then the sign-off command on the new tile and block of release 1.3 and the project's own checks on them |
+| `make signoff-earlier` | The same build, then the sign-off command and the own checks on the levels of releases 1.0 to 1.2 |
 
 The project needs the installed sign-off command `signoff`, which judges
 each level, and OpenROAD and
@@ -141,9 +149,10 @@ the steps they run. Builds go to `build/`.
   budgets.
 - `doc/design_review.rst`: the review of the plan and what covers each fault.
 - `doc/integration.rst`: notes for chip integration, with the hand-off views.
-- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 contain and their
+- `doc/release.rst`: what releases 1.3, 1.2, 1.1 and 1.0 contain and their
   known limitations.
 - `runs/`: the table of runs and the records of those that decided
   something; `runs/lock_eco.rst` records the change of release 1.1,
-  `runs/power_recovery.rst` the power recovery of release 1.2, and
+  `runs/power_recovery.rst` the power recovery of release 1.2,
+  `runs/clock_gating.rst` the clock gates and new tile of release 1.3, and
   `runs/clean_signoff.rst` the clean-checkout sign-off of each release.
