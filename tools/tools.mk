@@ -28,8 +28,9 @@ TOP_BUILD ?= build/l1_cluster
 TILE_SLOW_LIB ?= $(TILE_BUILD)/l1_tile_slow.lib
 TOP_TILE_LIB = $(firstword $(wildcard $(TILE_SLOW_LIB) $(TILE_BUILD)/synth_view_slow.lib))
 
-# The last netlist of the tile in CI: the placed one as Verilog once layout has written it
+# The last netlist of the tile: the placed one as Verilog once layout has written it, else the synthesized one
 TILE_PLACED_V ?= $(TILE_BUILD)/placed.v
+TILE_LAST_NETLIST ?= $(or $(wildcard $(TILE_PLACED_V)),$(TILE_BUILD)/synth.v)
 
 .PHONY: synth-tile synth-top equiv equiv-tile equiv-top
 
@@ -54,14 +55,14 @@ $(TOP_BUILD)/synth.v: tools/synth.tcl constraints/l1_cluster.func.sdc $(TOP_DESI
 # Equivalence of the last netlist of each level against its RTL
 equiv: equiv-tile equiv-top
 
-equiv-tile: $(TILE_BUILD)/synth.v
+equiv-tile: $(TILE_BUILD)/synth.v $(TILE_LAST_NETLIST)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
-	  sh tools/equiv.sh l1_tile $(TILE_DESIGN) \
-	  $(if $(wildcard $(TILE_PLACED_V)),$(TILE_PLACED_V) $(TILE_BUILD)/stages scan,$(TILE_BUILD)/synth.v $(TILE_BUILD)/stages)
+	  EQUIV_WORK=$(TILE_BUILD)/equiv sh tools/equiv.sh l1_tile $(TILE_DESIGN) $(TILE_LAST_NETLIST) $(TILE_BUILD)/stages \
+	  $(if $(filter-out $(TILE_BUILD)/synth.v,$(TILE_LAST_NETLIST)),scan)
 
 equiv-top: $(TOP_BUILD)/synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
-	  sh tools/equiv.sh l1_cluster $(TOP_DESIGN) $(TOP_BUILD)/synth.v $(TOP_BUILD)/stages
+	  EQUIV_WORK=$(TOP_BUILD)/equiv sh tools/equiv.sh l1_cluster $(TOP_DESIGN) $(TOP_BUILD)/synth.v $(TOP_BUILD)/stages
 
 # Four-state simulation: $(SIM) FILES $(call sim_top,TOP,CELL_MODELS) PLUSARGS
 SIM = $(POPPY) sim
@@ -122,3 +123,38 @@ gated-equiv-tile: build/gated/l1_tile/l1_tile.v
 gated-equiv-top: build/gated/l1_cluster/gated.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
 	  EQUIV_WORK=build/gated/l1_cluster/equiv sh tools/equiv.sh l1_cluster $(ECO_DESIGN) $< $(ECO_TOP_BUILD)/stages scan
+
+# Synthesis of the repaired levels of release 1.4 (scripts/repair.mk): the tile, for its proof, and the top, whose
+# APB cones are patched into the routed block
+REPAIR_BUILD ?= build/repair
+REPAIR_TILE_DESIGN ?= $(REPAIR_BUILD)/l1_tile.json
+REPAIR_TOP_DESIGN ?= $(REPAIR_BUILD)/design.json
+REPAIR_TILE_NETLIST := $(REPAIR_BUILD)/synth/synth.v
+
+$(REPAIR_TILE_NETLIST): tools/synth.tcl constraints/l1_tile.func.sdc $(REPAIR_TILE_DESIGN)
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl top l1_tile out $(@D) sdc constraints/l1_tile.func.sdc \
+	  libs "$(SLOW_LIBS) $(SRAM_LIB)" vts "$(SYNTH_VTS)" files "$$(python3 scripts/design_files.py $(REPAIR_TILE_DESIGN))" \
+	  threads $(TOOL_THREADS) 2> $(@D)/synth.log
+	@grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+$(REPAIR_BUILD)/l1_cluster/synth.v: tools/synth.tcl constraints/l1_cluster.func.sdc $(REPAIR_TOP_DESIGN) $(TILE_SLOW_LIB)
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl top l1_cluster out $(@D) sdc constraints/l1_cluster.func.sdc \
+	  libs "$(SLOW_LIBS) $(SRAM_LIB) $(TILE_SLOW_LIB)" vts "$(SYNTH_VTS)" \
+	  files "$$(python3 scripts/design_files.py $(REPAIR_TOP_DESIGN))" box l1_tile threads $(TOOL_THREADS) \
+	  2> $(@D)/synth.log
+	@grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+# Both changed levels of release 1.4 against the repaired RTL
+.PHONY: repair-equiv repair-equiv-tile repair-equiv-top
+repair-equiv: repair-equiv-tile repair-equiv-top
+repair-equiv-tile: $(REPAIR_BUILD)/l1_tile/repair.v $(REPAIR_TILE_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=$(REPAIR_BUILD)/l1_tile/equiv sh tools/equiv.sh l1_tile $(REPAIR_TILE_DESIGN) $< \
+	  $(REPAIR_BUILD)/synth/stages scan
+
+repair-equiv-top: $(REPAIR_BUILD)/l1_cluster/repair.v $(REPAIR_BUILD)/l1_cluster/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) LIBS="$(SLOW_LIBS) $(SRAM_LIB)" THREADS=$(TOOL_THREADS) \
+	  EQUIV_WORK=$(REPAIR_BUILD)/l1_cluster/equiv sh tools/equiv.sh l1_cluster $(REPAIR_TOP_DESIGN) $< \
+	  $(REPAIR_BUILD)/l1_cluster/stages scan
