@@ -1,0 +1,20 @@
+--- design.json
++++ design.json
+@@ -22,6 +22,7 @@
+     "rtl/l1_host_port.sv",
+     "rtl/l1_reset_bypass.sv",
+     "rtl/l1_reset_stage.sv",
++    "rtl/l1_reset_register.sv",
+     "rtl/l1_reset_sync.sv",
+     "rtl/l1_cluster.sv"
+   ],
+--- designs/l1_tile.json
++++ designs/l1_tile.json
+@@ -39,6 +39,7 @@
+       "rtl/l1_host_port.sv",
+       "rtl/l1_reset_bypass.sv",
+       "rtl/l1_reset_stage.sv",
++      "rtl/l1_reset_register.sv",
+       "rtl/l1_reset_sync.sv",
+       "rtl/l1_cluster.sv",
+       "tb/l1_ref_model.sv",
