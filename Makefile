@@ -278,3 +278,5 @@ include scripts/views.mk
 include scripts/eco.mk
 include scripts/recover.mk
 include scripts/gated.mk
+include scripts/repair.mk
+include scripts/repair_views.mk

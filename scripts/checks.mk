@@ -15,7 +15,7 @@ check_libs = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT, \
 
 # The latest database and DEF of a level
 latest_odb = $(lastword $(wildcard $(1)/place.odb $(1)/cts.odb $(1)/route.odb $(1)/lock.odb $(1)/recover.odb \
-  $(1)/gated.odb))
+  $(1)/gated.odb $(1)/repair.odb))
 latest_def = $(lastword $(wildcard $(1)/place.def $(1)/cts.def $(1)/route.def $(1)/final.def))
 stage_of = $(basename $(notdir $(call latest_odb,$(1))))
 

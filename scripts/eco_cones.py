@@ -28,7 +28,7 @@ def fail(message):
 def normal(name):
     """A cell's name without escapes and without the synthesis suffix of its register type."""
     name = name.replace("\\", "")
-    return re.sub(r"\$_[A-Z_]+_$", "", name)
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
 def function(master):
@@ -258,6 +258,8 @@ def main():
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEF of each macro, for its pin directions")
     parser.add_argument("--scope", required=True, help="pattern of the cells whose inputs the change may reach")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--keep", nargs="*", default=[],
+                        help="patterns of named cells that the routed design keeps, although the new synthesis has none")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -287,7 +289,8 @@ def main():
     old_cells = {normal(name): master for name, (master, _) in old.cells.items() if not old.is_gate(name)}
     new_cells = {normal(name): (name, master) for name, (master, _) in new.cells.items() if not new.is_gate(name)}
     added = sorted(name for name in new_cells if name not in old_cells)
-    removed = sorted(name for name in old_cells if name not in new_cells)
+    kept = lambda name: any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep)
+    removed = sorted(name for name in old_cells if name not in new_cells and not kept(name))
     if removed:
         fail(f"named cells that the patched design no longer has: {' '.join(removed)}")
     for name in new_cells:
@@ -313,7 +316,7 @@ def main():
             continue
         changed.append((sink, bit))
     for sink in old_sinks:
-        if sink not in new_sinks:
+        if sink not in new_sinks and not (sink[0] == "pin" and kept(sink[1])):
             fail(f"sink {sink} is gone in the new netlist")
 
     # The new logic, from each changed sink down to its leaves

@@ -145,11 +145,11 @@ check-handoff-bad: views
 	@echo "check-handoff-bad: the check failed as it must"
 
 # Both levels of release 1.0 from their sources to GDS and views, the change of release 1.1 on that block, the
-# power recovery of release 1.2 and the new tile and block of release 1.3, each with the rule check and the grid
-# drop run, then sign-off of each level and the project's own checks on each block: the flat ones on the hand-off
-# netlists and parasitics, the abstract, and the hand-off constraints against the sign-off figures, with the proofs
-# of the changed levels against the patched RTL. The build stops at its first fault; the judgements all run, and
-# the target fails if any of them does.
+# power recovery of release 1.2, the new tile and block of release 1.3 and the repairs of release 1.4, each with the
+# rule check and the grid drop run, then sign-off of each level and the project's own checks on each block: the flat ones
+# on the hand-off netlists and parasitics, the abstract, and the hand-off constraints against the sign-off figures, with
+# the proofs of the changed levels against the patched RTL. The build stops at its first fault; the judgements all
+# run, and the target fails if any of them does.
 # The checks are started through CHECKS_MAKE, because make -n runs every line that names MAKE itself, and
 # the checks' own loop would then overwrite their reports.
 SIGNOFF_FAILED := $(BUILD)/signoff-failed.txt
@@ -159,24 +159,25 @@ SIGNOFF_JOBS ?= 8
 
 VIEW_JOBS ?= 4
 
-# Every release is built; release 1.3 is signed off with its own checks. The earlier releases' sign-off runs and
+# Every release is built; release 1.4 is signed off with its own checks. The earlier releases' sign-off runs and
 # checks took over five hours in run s30, so they have a target of their own, signoff-earlier.
 signoff-build:
 	$(MAKE) tile top check-rules top-grid-drop
 	$(MAKE) eco-top eco-check-rules eco-grid-drop
 	$(MAKE) recover recover-check-rules recover-grid-drop
 	$(MAKE) gated gated-check-rules gated-grid-drop
-	$(MAKE) -j $(VIEW_JOBS) views eco-views recover-views gated-views
+	$(MAKE) repair repair-check-rules repair-grid-drop
+	$(MAKE) -j $(VIEW_JOBS) views eco-views recover-views gated-views repair-views
 
 signoff: signoff-build
 	@rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/l1_tile_gated.toml -j $(SIGNOFF_JOBS) || echo l1_tile_gated >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/l1_cluster_gated.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_gated >> $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) gated-equiv || echo gated-equiv >> $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) gated-checks || echo gated-checks >> $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) gated-check-abstract || echo gated-check-abstract >> $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) gated-check-handoff || echo gated-check-handoff >> $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) gated-near-limit || echo gated-near-limit >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/l1_tile_repair.toml -j $(SIGNOFF_JOBS) || echo l1_tile_repair >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/l1_cluster_repair.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_repair >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) repair-equiv || echo repair-equiv >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) repair-checks || echo repair-checks >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) repair-check-abstract || echo repair-check-abstract >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) repair-check-handoff || echo repair-check-handoff >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) repair-near-limit || echo repair-near-limit >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: no level and no check failed"
 
@@ -187,6 +188,8 @@ signoff-earlier: signoff-build
 	$(SIGNOFF) run signoff/l1_cluster_eco.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_eco >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_tile_recover.toml -j $(SIGNOFF_JOBS) || echo l1_tile_recover >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/l1_cluster_recover.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_recover >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/l1_tile_gated.toml -j $(SIGNOFF_JOBS) || echo l1_tile_gated >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/l1_cluster_gated.toml -j $(SIGNOFF_JOBS) || echo l1_cluster_gated >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) checks FLAT_TILE_SPEF=$(VIEWS)/l1_tile/l1_tile_slow.spef FLAT_TOP_SPEF=$(VIEWS)/l1_cluster/l1_cluster_slow.spef \
 	  FLAT_TILE_NETLIST=$(VIEWS)/l1_tile/l1_tile.v FLAT_TOP_NETLIST=$(VIEWS)/l1_cluster/l1_cluster.v || echo checks >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) check-abstract || echo check-abstract >> $(SIGNOFF_FAILED)
@@ -199,5 +202,10 @@ signoff-earlier: signoff-build
 	$(CHECKS_MAKE) recover-checks || echo recover-checks >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) recover-check-abstract || echo recover-check-abstract >> $(SIGNOFF_FAILED)
 	$(CHECKS_MAKE) recover-check-handoff || echo recover-check-handoff >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) gated-equiv || echo gated-equiv >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) gated-checks || echo gated-checks >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) gated-check-abstract || echo gated-check-abstract >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) gated-check-handoff || echo gated-check-handoff >> $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) gated-near-limit || echo gated-near-limit >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-earlier: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff-earlier: no level and no check failed"
