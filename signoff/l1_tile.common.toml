@@ -1,4 +1,4 @@
-# l1_tile: modes, scan, port budgets and power settings, shared by the tiles of releases 1.0, 1.2 and 1.3
+# l1_tile: modes, scan and port budgets, shared by the tiles of every release
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -176,8 +176,3 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
-
-# The workload gives each SRAM 1.43 mW from its Liberty view (run s4); 0.07 mW more brings every SRAM to the
-# 1.5 mW that the drop limit assumes at full access rate.
-[power]
-macro_mw.fakeram7_256x32 = 0.07

@@ -1,0 +1,86 @@
+# l1_cluster of release 1.4: the APB block's reset handshake and the test-mode reset repaired, as a change on the
+# routed block of release 1.3, with the repaired tile
+include = ["signoff/l1_cluster.limits.toml", "signoff/l1_cluster.power.toml", "signoff/l1_cluster.common.toml"]
+design = "build/repair/design.json"
+
+[vars]
+tile = "build/repair/l1_tile/l1_tile"
+
+# The repaired RTL's synthesis, and the changed block
+[files]
+synth = "build/repair/l1_cluster/synth.v"
+def = "build/repair/l1_cluster/final.def"
+gds = "build/repair/l1_cluster/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "l1_tile"
+lef = "$tile.lef"
+gds = "build/repair/l1_tile/final.gds"
+lib = { slow = "${tile}_slow.lib", typical = "${tile}_typical.lib", fast = "${tile}_fast.lib" }
+report = "build/signoff/l1_tile_repair/report.json"
+
+# The change is judged against the block of release 1.3 that make builds from the same checkout. Ports, pins,
+# outline, every cell's place and the clock tree are kept; only the new cells of the APB block's cones and the
+# tie cells are placed.
+[frozen]
+start = "build/gated/l1_cluster/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The gates of the APB block's old cones that no longer drive anything are removed (run rp1). Nothing else changes
+# place or tree.
+except = [
+    "_17337_", "_17602_", "_17608_", "_18148_", "_18149_", "_18171_", "eco_lock_2", "eco_lock_6", "eco_lock_7",
+    "eco_lock_8", "eco_lock_9", "eco_lock_10", "eco_lock_11", "eco_lock_14", "eco_lock_15", "eco_lock_16",
+    "eco_lock_17", "eco_lock_18", "eco_lock_19", "eco_lock_20", "eco_lock_21", "eco_lock_22", "eco_lock_23",
+    "eco_lock_24", "eco_lock_25", "eco_lock_26", "eco_lock_27", "eco_lock_28", "eco_lock_29", "eco_lock_30",
+    "eco_lock_31", "eco_lock_32", "eco_lock_33", "eco_lock_34", "eco_lock_35", "eco_lock_36", "eco_lock_37",
+    "eco_lock_39", "eco_lock_40", "eco_lock_41", "eco_lock_42", "eco_lock_43", "eco_lock_44", "eco_lock_45",
+    "eco_lock_46", "eco_lock_47", "eco_lock_48", "eco_lock_49", "eco_lock_50", "eco_lock_51", "eco_lock_52",
+    "eco_lock_53", "eco_lock_54", "eco_lock_55", "eco_lock_56", "eco_lock_57", "eco_lock_58", "eco_lock_59",
+    "eco_lock_60", "eco_lock_61", "eco_lock_62", "eco_lock_63", "eco_lock_64", "eco_lock_65", "eco_lock_66",
+    "eco_lock_67", "eco_lock_68", "eco_lock_69", "eco_lock_70", "eco_lock_71", "eco_lock_72", "eco_lock_73",
+    "eco_lock_74", "eco_lock_75", "eco_lock_76", "eco_lock_77", "eco_lock_78", "eco_lock_79", "eco_lock_80",
+    "eco_lock_82", "eco_lock_85", "eco_lock_86", "eco_lock_87", "eco_lock_88", "eco_lock_89", "eco_lock_90",
+    "eco_lock_91", "eco_lock_92", "eco_lock_93", "eco_lock_94", "eco_lock_95", "eco_lock_96", "eco_lock_98",
+    "eco_lock_99", "eco_lock_leaf_10", "eco_lock_leaf_14", "eco_lock_leaf_15", "eco_lock_leaf_16",
+    "eco_lock_leaf_18", "eco_lock_leaf_38"
+]
+reason = "release 1.4 replaces the APB block's handshake cones on the routed block of release 1.3; the gates of the old cones that no longer drive anything are removed"
+
+# Size of the change. The patched synthesis gives 108 gates in the 29 changed cones, each of their 48 leaves can
+# take one inverter where the block holds it only inverted near the APB block (14 in run rp1), and four pins take a
+# tie cell: 160. The old cones held 104 gates, of which those that still drive another cone stay (100 removed in
+# rp1). The router rewired 191 nets in rp1, those whose pins changed and their neighbours; the bound is 230,
+# about 1.2 times that.
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_removed"
+max = 104
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 230
+
+# Faults that the bench must catch: the handshake of release 1.3, which re-arms after a second short reset before
+# the pclk side has seen it, and ports that stay open through a reset in test mode
+[[fault]]
+patch = "tests/faults/apb_early_rearm.patch"
+fails = "bench:run/test=apb_rereset"
+
+[[fault]]
+patch = "tests/faults/test_mode_ports_open.patch"
+fails = "bench:run/test=test_reset"
