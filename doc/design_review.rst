@@ -108,7 +108,9 @@ A second review of the plan, again from the requirements and the plan alone,
 found one more case. It held for the plan, whose handshake did not say when
 the ``clk`` side may serve again after a reset, and the testbench found it in
 the design as well, in a neighbouring phase. The specification now states
-the outcome (Reset in the interface page).
+the outcome (Reset in the interface page). Simulation at the block's ports
+later found the second short reset of the first row and the case of test
+mode in the second.
 
 .. list-table::
    :header-rows: 1
@@ -124,18 +126,39 @@ the outcome (Reset in the interface page).
        side, up again at 15 ns, still sees the request and writes the
        mapping, so software is told "no effect" while addresses now reach
        other words. Long resets hide it, since the request falls before the
-       reset ends. The design waited for the request to fall before serving
-       again, but a reset of 4 ``clk`` cycles between two ``pclk`` edges let
-       the ``pclk`` side start a write before it saw the reset, the ``clk``
-       side apply it, and the ``pclk`` side then end it with ``PSLVERR``.
+       reset ends. Waiting for the request to fall is not enough, because a
+       reset of 4 ``clk`` cycles between two ``pclk`` edges lets the ``pclk``
+       side start a write before it sees the reset. Waiting for the ``pclk``
+       side to echo a down state is not enough either. A second short reset
+       inside the echo's round trip finds the echo still low from the first
+       one, so the ``clk`` side serves again at once and applies a write
+       that the ``pclk`` side then ends with ``PSLVERR``.
      - high
-     - After each reset the ``clk`` side reports itself down and serves
-       nothing until the ``pclk`` side has echoed that down state back
-       through a synchroniser with no request open. Any access that the
-       ``pclk`` side ends with ``PSLVERR`` is then one that was never
-       applied.
-     - ``reset_clk``: a sweep of 336 short ``clk`` resets over every phase
-       of the handshake, checking each outcome against the interface page
+     - The ``clk`` side keeps a generation bit, held at the complement of
+       the ``pclk`` side's echo while the domain is in reset, so each reset
+       leaves it different from the echo. The ``pclk`` side updates its echo
+       only with no request open, raises a request only while the echo
+       equals the generation it sees, and ends an open access with
+       ``PSLVERR`` when that generation changes. The ``clk`` side serves only
+       while the echo it sees equals its generation, so any access that it
+       applies after a reset was taken after the ``pclk`` side had seen that
+       reset and ends without error.
+     - ``reset_clk`` (the sweep of short ``clk`` resets); ``apb_rereset``, a
+       second short ``clk`` reset at every spacing from 0 to 24 ``clk``
+       cycles after the first, with an access open across it and a write
+       right behind it, and a ``presetn`` variant; a planted fault that
+       brings back the early re-arm, which the bench must fail
+   * - With ``test_mode`` = 1 the ports' ready stays high through a ``clk``
+       reset, and requests taken then are never answered.
+     - high
+     - In the ``clk`` domain, test mode bypasses only the synchroniser and
+       the distribution register at the top. The local reset registers of
+       the tiles and of the top's own logic stay in both modes, and
+       ``port_open``, one register ahead of them, is the incoming reset in
+       both, so ready and valid fall on the edge on which the logic enters
+       reset and rise on the edge on which it leaves.
+     - ``test_reset``; a planted fault that forces ``port_open`` high in
+       test mode
 
 Release 1.3 clock gating
 ------------------------

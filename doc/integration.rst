@@ -96,7 +96,7 @@ synchronised inside the block. ``rst_n`` must be low for at least four
 request, and changes them again only while the block is idle. With release
 1.1, boot code then writes 1 to ``LOCK`` to protect them. SRAM contents
 survive a reset. For up to 8 ``pclk`` cycles after the ``clk`` domain leaves
-reset an APB access may still end with ``apb_pslverr`` = 1 and no effect, so
+reset an APB access may still end with ``apb_pslverr`` = 1, so
 software waits that long or repeats such an access.
 
 Supply and power

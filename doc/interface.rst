@@ -136,8 +136,7 @@ address is ``core_req_addr[32*c+31:32*c]`` and its ID is
      - Scan chains: bits 8t to 8t+7 are tile t's, 64 to 68 the top's
        ``clk`` chains and 69 its ``pclk`` chain
 
-All outputs come straight from registers, apart from the reset gating
-described under Reset.
+All outputs come straight from registers.
 
 Requests and responses
 ----------------------
@@ -179,15 +178,18 @@ edge at which the requester samples ``rsp_valid`` high, with no contention:
      - 6
      -
 
-Stores have the same latency as loads on the same path.
+Stores have the same latency as loads on the same path. Contention only
+adds cycles, so no response comes earlier than the figure in the table.
 
 A port accepts one request per cycle. With no bank conflicts, all 64 core
 ports can be accepted in every cycle while every core addresses its own tile
-(64 requests per cycle). Remote traffic reaches 8 requests per cycle across
-the block when the eight tiles send to eight different tiles (a permutation).
-Under uniform random targets the rate is lower, because a tile's single
-outgoing queue blocks behind a request whose target is busy. A stream of
-sub-word stores to one bank is served at one every two cycles.
+(64 requests per cycle). The host port, too, takes one request in every
+cycle while its requests meet no contention. Remote traffic reaches 8
+requests per cycle across the block when the eight tiles send to eight
+different tiles (a permutation). Under uniform random targets the rate is
+lower, because a tile's single outgoing queue blocks behind a request whose
+target is busy. A stream of sub-word stores to one bank is served at one
+every two cycles.
 
 Address map
 -----------
@@ -264,10 +266,12 @@ cycles after the access phase starts (at most 8 ``pclk`` cycles with
 ``apb_pready`` then stays low until the previous handshake has fully closed.
 
 A written value reaches every remapper of the block on the same ``clk``
-edge. A request that is accepted at the fourth rising edge of ``clk`` after
-the write's ``apb_pready`` cycle, or later, uses the new value. Software
-writes the mapping after each reset of the ``clk`` domain and before
-traffic starts, and changes it only while the block is idle.
+edge. That edge comes after the write's access phase begins and no later
+than the fourth rising edge of ``clk`` after the ``pclk`` edge at which
+``apb_pready`` is sampled high, and a request accepted at or after that
+fourth edge uses the new value. Software writes the mapping after each
+reset of the ``clk`` domain and before traffic starts, and changes it only
+while the block is idle.
 
 Ordering and contention
 -----------------------
@@ -284,6 +288,8 @@ round-robin order. The outcome of every contention follows from that:
    * - Two requests of one port to the same word
      - Served in issue order. A load sees every earlier store of the same
        port.
+   * - Requests of one port to one bank
+     - The responses come back in the order of the requests.
    * - Requests of different ports (cores or host) to one word
      - Served one at a time; the order among ports is free. The results are
        those of some serial order that keeps each port's own order, and a
@@ -356,52 +362,76 @@ Reset
 -----
 
 Each reset is synchronised in its own domain. Let S be the first rising
-edge of ``clk`` at which ``rst_n`` is low. From the third edge after S
-(S+3) the ``clk`` domain is in reset: ``core_req_ready``,
-``host_req_ready``, ``core_rsp_valid`` and ``host_rsp_valid`` are low,
-requests in flight are dropped without a response (a store among them may
-or may not have been written), the SRAM contents are otherwise
-kept and ``REGION_SIZE`` and ``MAPPING`` return to 0. Let R be the first
-rising edge at which ``rst_n`` is high again. The domain leaves reset after
-edge R+3, so ``core_req_ready`` and ``host_req_ready`` are high in the cycle
-that follows and a request can be accepted at edge R+4. ``rst_n`` must stay
-low for at least 4 ``clk`` cycles. During a reset of the ``clk`` domain, APB
-accesses end with ``apb_pslverr`` = 1 and have no effect.
+edge of ``clk`` at which ``rst_n`` is low, and R the first rising edge at
+which it is high again. The ``clk`` domain enters reset at the third edge
+after S (S+3). A request can still be accepted, and a response delivered,
+at edge S+3, but that request is dropped. From edge S+4 to edge R+3,
+``core_req_ready``, ``host_req_ready``, ``core_rsp_valid`` and
+``host_rsp_valid`` are low. Requests in flight are dropped without a
+response (a store among them may or may not have been written), the SRAM
+contents are otherwise kept, and ``REGION_SIZE`` and ``MAPPING`` return to
+0. The domain leaves reset after edge R+3, so ``core_req_ready`` and
+``host_req_ready`` are high in the cycle that follows and a request can be
+accepted at edge R+4. ``rst_n`` must stay low for at least 4 ``clk``
+cycles. During a reset of the ``clk`` domain, APB accesses end with
+``apb_pslverr`` = 1 and have no effect.
 
 An APB access and a ``clk`` reset can overlap in any phase, and a short reset
 can begin and end while one access is waiting. The outcome is then one of
 these two:
 
-* The access ends with ``apb_pslverr`` = 1 and has no effect, also when the
-  ``clk`` domain has left reset again before the access ends. Until a later
-  access writes them, ``REGION_SIZE`` and ``MAPPING`` keep their reset value
-  of 0.
+* The access ends with ``apb_pslverr`` = 1, also when the ``clk`` domain
+  has left reset again before the access ends. It was either never applied
+  or applied before the reset began, in which case the reset has undone
+  it. Until a later access writes them, ``REGION_SIZE`` and ``MAPPING`` keep
+  their reset value of 0.
 * The access ends with ``apb_pslverr`` = 0 and was applied whole, either
   before the reset began (the reset then returns the registers to 0, as it
   does after any write) or after the domain left reset.
 
 A write that ends with ``apb_pslverr`` = 1 therefore never changes a register
-that a read after the reset returns. After each of its resets the ``clk``
-domain serves APB again only once the ``pclk`` side has seen it go down and
-has no access open, which takes a round trip through the synchronisers. An
-access that starts within 8 ``pclk`` cycles after the domain leaves reset may
-therefore still end with ``apb_pslverr`` = 1, and one that starts later ends
-without error. Every access ends within 8 ``pclk`` cycles of its access phase
-in any of these cases.
+that a read after the reset returns. The ``pclk`` side learns of each
+``clk`` reset through a synchroniser, and it ends with ``apb_pslverr`` = 1
+any access that is open when it sees the reset. After a reset the ``clk``
+domain applies only accesses that the ``pclk`` side took after it had seen
+that reset, and these end without error. The ``pclk`` side sees a reset
+only after the synchroniser's delay, so an access that starts within 8
+``pclk`` cycles after the domain leaves reset may still end with
+``apb_pslverr`` = 1, and one that starts later ends without error. Every
+access ends within 8 ``pclk`` cycles of its access phase in any of these
+cases.
 
-The ``pclk`` domain behaves the same way with ``presetn``: from the third
-``pclk`` edge after ``presetn`` is first sampled low, ``apb_pready`` is low
-and no access is taken. A reset of ``pclk`` alone leaves the mapping and all
-``clk`` traffic untouched. An access that is cut by ``presetn`` is applied
-whole or not at all. A reset of ``clk`` alone leaves an APB access in
-progress to end as set out above.
+``pclk`` may stop while no APB access is in progress, and ``clk`` traffic
+does not need it. For a ``clk`` reset that falls into such a stop, the 8
+``pclk`` cycles after the domain leaves reset are counted from the first
+``pclk`` edge after the restart.
+
+The ``pclk`` domain is reset the same way by ``presetn``. Let pS be the
+first rising edge of ``pclk`` at which ``presetn`` is low, and pR the first
+at which it is high again. An access can still end at edge pS+3. From edge
+pS+3 no access is taken, and ``apb_pready`` is low from edge pS+4 to edge
+pR+3. An access whose ``apb_psel`` rises after edge pR+3 is served. A reset
+of ``pclk`` alone leaves the mapping and all ``clk`` traffic untouched. An
+access that is cut by ``presetn`` is applied whole or not at all. A reset of
+``clk`` alone leaves an APB access in progress to end as set out above.
 
 Test
 ----
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. With
-``test_mode`` = 1 the reset synchronisers are bypassed, so that ``rst_n``
-and ``presetn`` reset their domains directly. With ``scan_en`` = 1 every
-flip-flop of a chain shifts from ``scan_in`` towards ``scan_out`` on each
-rising edge of its clock, with both clocks at 10 ns. The order of the
-flip-flops in each chain is given by the flow and listed with the netlist.
+``test_mode`` = 1 and ``scan_en`` = 0 the block works as in functional
+operation, except that each reset acts on its domain without the delay of
+its synchronisation. With S, R, pS and pR as under Reset:
+
+* A request can still be accepted, and a response delivered, at edge S,
+  and that request is dropped. ``core_req_ready``, ``host_req_ready``,
+  ``core_rsp_valid`` and ``host_rsp_valid`` are low from edge S+1 to edge
+  R, and a request can be accepted from edge R+1.
+* An access can still end at ``pclk`` edge pS. From edge pS no access is
+  taken, and ``apb_pready`` is low from edge pS+1 to edge pR. An access
+  whose ``apb_psel`` rises after edge pR is served.
+
+With ``scan_en`` = 1 the function of the block is free, and every flip-flop
+of a chain shifts from ``scan_in`` towards ``scan_out`` on each rising edge
+of its clock, with both clocks at 10 ns. The order of the flip-flops in each
+chain is given by the flow and listed with the netlist.

@@ -155,10 +155,22 @@ APB register block
   ``pclk`` side reaches them through a four-phase handshake (request and
   acknowledge each through a two-stage synchroniser) with address, data and
   direction held stable while the request is up, and read data held stable
-  until the request falls. A ``clk``-domain status bit crosses to ``pclk`` so
-  that accesses during a ``clk`` reset end at once with an error. After its
-  reset the ``clk`` side waits to see the request low before it serves one,
-  so a request raised before or during the reset is never served.
+  until the request falls.
+
+  The ``clk`` side keeps a generation bit. While the ``clk`` domain is in
+  reset, the bit is held at the complement of the ``pclk`` side's echo as
+  seen through the ``clk`` side's synchroniser, so every reset leaves the
+  two different. The bit crosses to ``pclk`` through a two-stage
+  synchroniser. The ``pclk`` side copies it into its echo only while no
+  request is open, raises a request only while the two agree, and ends an
+  open access with an error when the bit it sees changes. The ``clk`` side
+  serves a request only while the echo it sees equals its generation. An
+  access that the ``clk`` side applies after a reset was therefore taken
+  after the ``pclk`` side had seen that reset, and it ends without error.
+  An access that arrives while the echo differs waits one ``pclk`` cycle
+  for it, which can also happen after ``presetn``, since that clears the
+  echo. During a long reset the bit turns against each new echo, so
+  accesses then end with an error after one round trip.
 
   From release 1.1 the block also holds ``LOCK`` in the ``clk`` domain. The
   ``clk`` side refuses a write to the mapping while ``LOCKED`` is set and
@@ -172,8 +184,11 @@ Reset and configuration distribution
   logic. Every ready and valid output has a register of its own that
   takes its next value already gated by the incoming reset, so that the
   output leaves a flip-flop directly and does not sit at the far end of the
-  reset tree of some 3,500 flip-flops. ``REGION_SIZE`` and ``MAPPING`` pass one register at the top and one
-  in each tile (and an equal one for the host remapper), so all 65
+  reset tree of some 3,500 flip-flops. That incoming reset (``port_open``)
+  is one register ahead of the level's local reset, so ready falls on the
+  edge on which the logic enters reset and rises on the edge on which it
+  leaves. ``REGION_SIZE`` and ``MAPPING`` pass one register at the top and
+  one in each tile (and an equal one for the host remapper), so all 65
   remappers change on one edge.
 
 Tile ports
@@ -271,9 +286,14 @@ registers take their reset values.
 
 Registers use the local reset synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset. Only control registers are reset; data
-registers are not. With ``test_mode`` = 1 the synchronisers and the
-distribution and local reset registers are bypassed, so that ``rst_n`` and
-``presetn`` reach the logic straight from the pins.
+registers are not. With ``test_mode`` = 1 the two reset synchronisers, the
+distribution register at the top and the ``pclk`` side's local reset
+register are bypassed, so that ``presetn`` reaches the ``pclk`` logic
+straight from its pin and ``rst_n`` reaches the local reset registers. The
+local reset registers of the tiles and of the top's own ``clk`` logic stay
+in both modes, and ``port_open`` is the incoming reset in both. We keep
+them because ready would otherwise rise one edge after the skid buffers
+leave reset, and a request held across the reset would be loaded twice.
 
 Scan is full. A tile has eight chains of about 450 flip-flops; the top has
 five ``clk`` chains and one ``pclk`` chain. In the RTL the scan outputs are
