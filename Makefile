@@ -264,7 +264,8 @@ gate-bad: $(TILE)/place.odb
 	$(call run_stage,l1_tile,../tests/cases/gate_bad/damage,$<)
 	@if $(MAKE) --no-print-directory gate-tile-bad > /dev/null 2>&1; then \
 	  echo "gate-bad: the gate passed a tile with planted faults"; exit 1; fi
-	@grep -E "overlaps|no supply net" $(TILE)/gate.log
+	@grep "overlaps" $(TILE)/gate.log
+	@grep "no supply net" $(TILE)/gate.log
 	@echo "gate-bad: the planted faults were found"
 
 gate-tile-bad:
