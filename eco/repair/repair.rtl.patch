@@ -1,6 +1,6 @@
 --- rtl/l1_apb_regs.sv
 +++ rtl/l1_apb_regs.sv
-@@ -1,10 +1,12 @@
+@@ -1,10 +1,13 @@
  // APB slave for REGION_SIZE, MAPPING and LOCK, which live in the clk domain. The pclk side answers errors by
  // itself and reaches the registers through a four-phase handshake (req out, ack back, each through
 -// l1_sync), holding address, data and direction in its own registers while req is high. After each of
@@ -11,14 +11,15 @@
 +// l1_sync), holding address, data and direction in its own registers while req is high. Each clk reset
 +// gives the clk side a new generation bit, the complement of the pclk side's echo. The pclk side ends an
 +// open access with an error when it sees the generation change, and echoes it only with no access open;
-+// the clk side serves only while the echo equals its generation. An access that the clk side applies
-+// after a reset was therefore taken after the pclk side had seen that reset, and ends without error.
++// the clk side serves only while the echo equals its generation, once it has seen req low after its
++// reset. An access that the clk side applies after a reset was therefore taken after the pclk side had
++// seen that reset, and ends without error.
 +// While LOCKED is set, the clk side refuses writes to the mapping and returns the refusal in rdata_q,
 +// which the pclk side turns into an error.
  module l1_apb_regs (
    // pclk side
    input  logic        pclk,
-@@ -37,6 +39,8 @@
+@@ -37,6 +40,8 @@
    } state_e;
  
    // crossing signals
@@ -27,7 +28,7 @@
    logic       req_q;
    logic       ack_q;
    logic       armed_q;
-@@ -58,8 +62,9 @@
+@@ -58,8 +63,9 @@
    logic [3:0] prdata_q;
    logic       address_ok;
    logic       value_ok;
@@ -38,7 +39,7 @@
  
    l1_sync u_ack_sync (
      .clk (pclk),
-@@ -73,14 +78,16 @@
+@@ -73,14 +79,16 @@
      .q   (up_sync)
    );
  
@@ -58,7 +59,7 @@
    assign taking = apb_psel && !pready_q;
  
    always_ff @(posedge pclk) begin
-@@ -94,19 +101,19 @@
+@@ -94,19 +102,19 @@
        pslverr_q <= 1'b0;
        case (state_q)
          IDLE: begin
@@ -81,7 +82,7 @@
              pready_q  <= 1'b1;
              pslverr_q <= 1'b1;
              req_q     <= 1'b0;
-@@ -119,7 +126,7 @@
+@@ -119,7 +127,7 @@
            end
          end
          default: begin
@@ -90,7 +91,7 @@
              pready_q  <= 1'b1;
              pslverr_q <= 1'b1;
            end
-@@ -131,18 +138,18 @@
+@@ -131,18 +139,18 @@
      end
    end
  
@@ -112,7 +113,7 @@
        hold_mapping_q <= apb_paddr == MAPPING_ADDR;
        hold_lock_q    <= apb_paddr == LOCK_ADDR;
        hold_write_q   <= apb_pwrite;
-@@ -152,7 +159,7 @@
+@@ -152,7 +160,7 @@
  
    always_ff @(posedge pclk) begin
      if (state_q == WAIT_ACK) begin
@@ -121,19 +122,22 @@
      end else begin
        prdata_q <= '0;
      end
-@@ -167,6 +174,7 @@
+@@ -167,6 +175,8 @@
    logic       mapping_en_q;
    logic       locked_q;
    logic       refused;
++  logic       idle_q;
 +  logic       serving;
  
    l1_sync u_req_sync (
      .clk (clk),
-@@ -180,9 +188,13 @@
+@@ -180,20 +190,25 @@
      .q   (echo_sync)
    );
  
-+  assign serving = echo_sync == armed_q;
++  // A request left high by the pclk side's power-up state can still be on its way when the echo first matches,
++  // so the clk side also waits to see req low once after each of its resets.
++  assign serving = idle_q && echo_sync == armed_q;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -141,22 +145,25 @@
 +      // The generation is held opposite to the echo for as long as the reset lasts, so the pclk side sees
 +      // it change.
 +      armed_q       <= !echo_sync;
++      idle_q        <= 1'b0;
        ack_q         <= 1'b0;
        region_size_q <= '0;
        mapping_en_q  <= 1'b0;
-@@ -190,10 +202,7 @@
+       locked_q      <= 1'b0;
      end else begin
        if (!req_sync) begin
-         ack_q <= 1'b0;
+-        ack_q <= 1'b0;
 -        if (!echo_sync) begin
 -          armed_q <= 1'b1;
 -        end
 -      end else if (armed_q && !ack_q) begin
++        idle_q <= 1'b1;
++        ack_q  <= 1'b0;
 +      end else if (serving && !ack_q) begin
          ack_q <= 1'b1;
          if (hold_write_q && hold_lock_q && hold_wdata_q[0]) begin
            locked_q <= 1'b1;
-@@ -212,7 +221,7 @@
+@@ -212,7 +227,7 @@
    assign refused = locked_q && !hold_lock_q;
  
    always_ff @(posedge clk) begin
