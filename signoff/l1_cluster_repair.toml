@@ -80,11 +80,11 @@ max = 400
 # the pclk side has seen it, and ports that stay open through a reset in test mode
 [[fault]]
 patch = "tests/faults/apb_early_rearm.patch"
-fails = "bench:run/test=apb_rereset"
+fails = "bench:run/test=reset_clk,apb_rereset"
 
 [[fault]]
 patch = "tests/faults/test_mode_ports_open.patch"
-fails = "bench:run/test=test_reset"
+fails = "bench:run/test=test_reset,subword"
 
 # Power targets of release 1.3, which release 1.4 keeps: at most 103.66 mW outside the SRAMs, 90% of release
 # 1.1's 115.176 mW (run s26). The eight tiles' SRAMs draw 8 x 24.209 = 193.673 mW at the workload with the 0.28 mW

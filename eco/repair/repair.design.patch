@@ -8,17 +8,18 @@
      "rtl/l1_reset_sync.sv",
      "rtl/l1_cluster.sv"
    ],
-@@ -51,7 +52,9 @@
+@@ -43,9 +44,9 @@
+       "+test=workload",
+       "+test=remote",
+       "+test=latency",
+-      "+test=reset_clk",
++      "+test=reset_clk,apb_rereset",
+       "+test=reset_apb",
+-      "+test=subword",
++      "+test=test_reset,subword",
+       "+test=contention",
+       "+test=mapping,lock",
        "+test=pressure",
-       "+test=random +seed=1",
-       "+test=random +seed=2",
--      "+test=random +seed=3"
-+      "+test=random +seed=3",
-+      "+test=apb_rereset",
-+      "+test=test_reset"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- designs/l1_tile.json
 +++ designs/l1_tile.json
 @@ -39,6 +39,7 @@
@@ -29,14 +30,15 @@
        "rtl/l1_reset_sync.sv",
        "rtl/l1_cluster.sv",
        "tb/l1_ref_model.sv",
-@@ -61,7 +62,9 @@
+@@ -53,9 +54,9 @@
+       "+test=workload",
+       "+test=remote",
+       "+test=latency",
+-      "+test=reset_clk",
++      "+test=reset_clk,apb_rereset",
+       "+test=reset_apb",
+-      "+test=subword",
++      "+test=test_reset,subword",
+       "+test=contention",
+       "+test=mapping",
        "+test=pressure",
-       "+test=random +seed=1",
-       "+test=random +seed=2",
--      "+test=random +seed=3"
-+      "+test=random +seed=3",
-+      "+test=apb_rereset",
-+      "+test=test_reset"
-     ]
-   },
-   "spec": "doc/plan.rst",

@@ -494,14 +494,56 @@
    // Remote response buffer
  
    // The bench's view of one burst: a remote load leaves its port register one edge after it is at the
-@@ -2560,11 +2912,20 @@
+@@ -2542,6 +2894,39 @@
+       $finish;
+     end
+ 
++  // Back to functional operation after test_reset, so that a run can go on with a functional test: both resets
++  // are held while test_mode falls, and released as at power-up.
++  task automatic leave_test_mode();
++    drain();
++    @(negedge clk);
++    #(period_ns * 0.31);
++    rst_r = 64'h7fff_ffff;
++    rst_dropped = 0;
++    rst_s = cycle + 1;
++    rst_n = 1'b0;
++    @(negedge pclk);
++    #2.1;
++    prst_r = 64'h7fff_ffff;
++    prst_s = pcycle + 1;
++    presetn = 1'b0;
++    repeat (2) @(posedge pclk);
++    test_mode = 1'b0;
++    rst_lag = 4;
++    repeat (4) @(posedge pclk);
++    @(negedge clk);
++    #(period_ns * 0.43);
++    rst_n = 1'b1;
++    rst_r = cycle + 1;
++    @(negedge pclk);
++    #1.3;
++    presetn = 1'b1;
++    prst_r = pcycle + 1;
++    wait (cycle >= rst_r + rst_lag + 2);
++    wait (pcycle >= prst_r + 4);
++    wait_apb_up();
++    @(posedge clk);
++  endtask
++
+   initial begin
+     string tests [$];
+     int    from = 0;
+@@ -2560,11 +2945,22 @@
          from = i + 1;
        end
  
-+    // test_reset runs in test mode from power-up
++    // test_reset runs first in its run, in test mode from power-up
 +    foreach (tests[i])
-+      if (tests[i] == "test_reset")
-+        test_mode = 1'b1;
++      if (tests[i] == "test_reset" && i > 0)
++        fail("test_reset must come first in its run");
++    if (tests[0] == "test_reset")
++      test_mode = 1'b1;
 +    if (test_mode) begin
 +      rst_lag = 1;
 +      judge_from = rst_s + rst_lag;
@@ -516,12 +558,16 @@
      @(negedge pclk);
      #1.3;
      presetn = 1'b1;
-@@ -2589,6 +2950,8 @@
+@@ -2589,6 +2985,12 @@
          "pressure":    test_pressure();
          "random":      test_random();
          "lock":        test_lock();
 +        "apb_rereset": test_apb_rereset();
-+        "test_reset":  test_test_reset();
++        "test_reset": begin
++          test_test_reset();
++          if (i + 1 < tests.size())
++            leave_test_mode();
++        end
          default:       fail($sformatf("unknown test %s", tests[i]));
        endcase
      end
