@@ -140,3 +140,23 @@ l1_tile_recover,setup_slack_ns,0.004664
 l1_tile_recover,synth_cells,18786
 l1_tile_recover,timed_endpoints,16542
 l1_tile_recover,wire_length_um,460637
+l1_tile_repair,bench_host_load_latency,6
+l1_tile_repair,bench_local_load_latency,4
+l1_tile_repair,bench_local_requests_per_cycle,64
+l1_tile_repair,bench_remote_load_latency,8
+l1_tile_repair,bench_remote_requests_per_cycle,8
+l1_tile_repair,bench_remote_uniform_requests_per_cycle,5.01
+l1_tile_repair,bench_subword_stores_per_cycle,0.5
+l1_tile_repair,cell_area_um2,3960.47
+l1_tile_repair,core_area_um2,17876.7
+l1_tile_repair,die_area_um2,18459
+l1_tile_repair,excepted_endpoints,0
+l1_tile_repair,exceptions,4
+l1_tile_repair,hold_slack_ns,0.006173
+l1_tile_repair,logic_power_mw,11.7104
+l1_tile_repair,period_ns,1.176
+l1_tile_repair,power_mw,35.9195
+l1_tile_repair,setup_slack_ns,0.006132
+l1_tile_repair,synth_cells,18794
+l1_tile_repair,timed_endpoints,16714
+l1_tile_repair,wire_length_um,479147
