@@ -115,14 +115,22 @@ the block less densely must redo that analysis.
      - Block
      - Each tile
      - Workload
+   * - ``func``, release 1.4
+     - 292.8 mW (292.779), of which 287.4 mW in the eight tiles and
+       5.4 mW in the top's own cells and wires (run ``rs2``); 99.1 mW
+       outside the SRAMs
+     - 35.9 mW (35.920), of which 24.2 mW in its 16 SRAMs, each at 0.28 mW
+       above its Liberty figure for the drop analysis (run ``rs1``)
+     - bench ``workload``: every core loads and stores each cycle without
+       conflicts, ``clk`` at 1.176 ns and ``pclk`` at 10 ns
    * - ``func``, release 1.3
      - 265.9 mW (265.898), of which 260.5 mW in the eight tiles and 5.4 mW
        in the top's own cells and wires (run ``gb1``); 99.1 mW outside the
        SRAMs
-     - 32.6 mW (32.560), of which 20.8 mW in its 16 SRAMs, whose clock pins
-       now toggle only when their gate opens (run ``g24``)
-     - bench ``workload``: every core loads and stores each cycle without
-       conflicts, ``clk`` at 1.176 ns and ``pclk`` at 10 ns
+     - 32.6 mW (32.560), of which 20.8 mW in its 16 SRAMs, each at 0.07 mW
+       above its Liberty figure, whose clock pins toggle only when their
+       gate opens (run ``g24``)
+     - the same
    * - ``func``, release 1.2
      - 304.0 mW (303.966), of which 298.6 mW in the eight tiles and 5.4 mW
        in the top's own cells and wires (run ``r21``)
@@ -138,11 +146,14 @@ the block less densely must redo that analysis.
      - not measured
      - sign-off reports power for the functional mode only
 
-Each SRAM carries at least 1.5 mW, its Liberty figure raised to the limit's
-assumption, so the SRAM share is an estimate. Static drop with these
-currents is 0.81% on VSS and 0.63% on VDD at the block and 0.37% in a tile
-in release 1.2, and 0.73% at the block and 0.41% in a tile in release 1.3
-(the worse rail of each).
+In release 1.4 each SRAM carries its Liberty figure at the workload plus
+0.28 mW, at least 1.506 mW, so that the drop analysis holds the 1.5 mW per
+SRAM of the drop limit; the SRAM share is an estimate. Static drop with
+these currents is 0.79% at the block and 0.41% in a tile (the worse rail of
+each). Releases 1.0 to 1.3 added 0.07 mW, which gave 1.476 mW an SRAM on
+average in releases 1.0 to 1.2 and 1.303 mW in release 1.3, so their drop
+figures (0.81% and 0.37% in release 1.2, 0.73% and 0.41% in release 1.3, at
+the block and in a tile) were taken at less than the limit's current.
 
 Test
 ----

@@ -1,6 +1,117 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 repairs two faults that every earlier release carries and takes
+the static drop of each level at the 1.5 mW per SRAM that the drop limit
+assumes. Function at the ports is that of release 1.3 apart from the two
+repairs, which the interface page now states (Reset, Test).
+
+* APB: a write that ended with ``apb_pslverr`` = 1 could still be applied
+  when a second short ``clk`` reset followed the first within the
+  handshake's echo round trip. The APB block now ties its down state to one
+  reset by a generation bit (plan, "APB register block").
+* Test mode: the ports took requests while ``rst_n`` held the ``clk``
+  domain in reset, and never answered them. The local reset registers now
+  stay in test mode, so ready falls and rises with the logic's reset in
+  both modes.
+* ``eco/repair/`` holds the RTL, testbench and design patches, applied after
+  those of releases 1.1 and 1.3 to a copy of the sources (``make
+  repair-src``). The bench adds ``apb_rereset`` and ``test_reset``, and
+  ``tests/faults/`` holds each fault as a deliberate test bug that the
+  block's sign-off must see the bench fail.
+* Both levels take the change on the routed databases of release 1.3 (``make
+  repair``): the tile ties its four gates that read ``test_mode`` low, and
+  the block takes the APB block's changed cones, one new register and four
+  tie cells. ``make repair-views`` writes the hand-off views under
+  ``build/repair/views``; ``signoff/l1_tile_repair.toml`` and
+  ``signoff/l1_cluster_repair.toml`` judge the levels with the locked
+  limits, ``[frozen]`` against release 1.3.
+* Each SRAM of the tile carries 0.28 mW more than its Liberty figure in the
+  drop analysis, so the least loaded carries 1.506 mW; releases 1.0 to 1.3
+  added 0.07 mW, which gave 1.476 mW an SRAM on average in releases 1.0 to
+  1.2 and 1.296 to 1.314 mW in release 1.3.
+* CI now checks the repaired RTL: function, coverage and mutants, the tile
+  through placement with release 1.3's layout flow, early sign-off of both
+  levels and the proofs.
+* ``make tile top``, ``make eco-top``, ``make recover`` and ``make gated``
+  still build releases 1.0 to 1.3 to their recorded DEF digests.
+
+``runs/repair.rst`` records the faults, the runs and what failed on the way.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Measured in the sign-off runs ``rs1`` (tile) and ``rs2`` (block) and by
+``make repair-checks`` and the other ``repair-*`` targets, against release
+1.3 (runs ``g24`` and ``gb1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Block power at TT, bench ``workload`` (sign-off)
+     - 265.898 mW, SRAMs at 0.07 mW above their Liberty figure
+     - 292.779 mW at 0.28 mW (265.899 mW at 0.07 mW)
+   * - Power outside the SRAMs (target at most 103.66 mW)
+     - 99.105 mW
+     - 99.106 mW
+   * - Tile power, and outside its SRAMs
+     - 32.560 mW, 11.710 mW
+     - 35.920 mW, 11.710 mW
+   * - Leakage of the tile and of the top's own cells
+     - 2.128 mW, 0.196 mW
+     - 2.128 mW, 0.196 mW
+   * - Worst setup slack, SS: tile, block, flat
+     - +6.1, +2.9, +6.5 ps
+     - +6.1, +2.9, +6.5 ps
+   * - Worst hold slack, FF: tile, block, flat
+     - +6.2, +7.4, +0.1 ps
+     - +6.2, +7.5, +0.1 ps
+   * - Endpoints within 10 ps, SS setup and FF hold, hand-off views: tile, block
+     - 11 and 44, 7 and 34
+     - 11 and 44, 7 and 36
+   * - Latest clock arrival and skew, SS (limits 590 and 100 ps)
+     - 583.4 ps and 64.6 ps
+     - 583.5 ps and 64.7 ps
+   * - Static drop at sign-off: tile, block; grid drop with fill
+     - 0.41%, 0.73% (SRAMs at 1.296 to 1.314 mW); 1.47%
+     - 0.41%, 0.79% (SRAMs at 1.506 mW or more); 1.46%
+   * - Design rule violations, violations of the three rules
+     - 0 and 0
+     - 0 and 0
+   * - Hand-off SDC against sign-off
+     - 16 of 16 within 2 ps (largest 0.97 ps)
+     - 16 of 16 within 2 ps (largest 1.86 ps)
+   * - Cells changed
+     - tile laid out anew; block 51 added, 27 resized, 4 moved
+     - tile 4 added; block 124 added, 100 removed, none resized or moved
+
+Still open in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The margins of release 1.3 stay as they were: the flat check's hold
+  margin at FF is 0.1 ps on ``core_rsp_rdata[485]``, the block's worst setup
+  slack at SS is 2.87 ps, and the tile holds 4,380 hold buffers.
+* The tile keeps release 1.3's netlist with four tie cells, so its gates
+  for the local reset select and ``port_open`` still have a ``test_mode``
+  input held at 0, and the top keeps the local reset's bypass cells with
+  their inputs tied; both netlists prove equal to the repaired RTL.
+* Four mutants survive (``runs/mutants.rst``): two of logic that no run reaches, as in earlier releases, one enable that only wastes power, and one gate enable of a bank's merge registers that a sub-word store of one requester to one bank would catch, which the bench does not make.
+* No whole ``make signoff`` of this release's commit has been run from a
+  clean clone; the levels were built and signed off in the working tree
+  after release 1.3's layouts were rebuilt there to their recorded digests.
+* The bench's twelve runs stayed within sign-off's 40 s bound for the
+  gate-level and mutant runs in ``rs1`` and ``rs2``, but took 53 s on a
+  loaded machine during the trials, where sign-off notes that it slows
+  those runs.
+* Everything listed for releases 1.3 to 1.0 below still holds where this
+  section does not say otherwise.
+
 Release 1.3
 -----------
 

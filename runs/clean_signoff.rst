@@ -425,5 +425,17 @@ sign-off runs shared it, passed in 1,281 s (21.4 min): the function runs of
 releases 1.0 and 1.1 took 6.3 min, those of release 1.3 2.5 min, the
 mutants 7.4 min and the layout, logic and own checks 5.3 min. Release 1.3
 adds 2.5 min to the checks; the rest of the service's figure was not
-traced, and its figure for the landing of release 1.3 is for the next
-record.
+traced. The landing that ended at commit ``ec9044a``, with release 1.3's
+records, passed CI in 1,391 s (23.2 min, as the CI service reported it),
+close to the local figure; the 2,397 s of the landing before it stays
+unexplained.
+
+Release 1.4 moves CI from release 1.0's RTL to the delivered one: the
+function, coverage and mutant runs, the tile through placement, early
+sign-off and the proofs all run on the repaired RTL, and the function runs
+of releases 1.0, 1.1 and 1.3 go. A local run of the new ``make ci`` from an
+empty ``build/ci``, on the machine of ``rs1`` while a release build and two
+sign-off runs shared it, passed in 21.4 min: function and coverage of both
+levels 5.5 min, the block's mutants 10.5 min, the tile through placement
+with its gate and floorplan check 0.4 min, logic, early sign-off and proofs
+4.3 min, and the own checks 0.6 min.

@@ -110,3 +110,44 @@ sign-off's rule and redrawn. Three mutants survive:
        armed
      - Mutant 95 of release 1.0, at line 196 of the patched APB block, for
        the reason given there.
+
+Mutants of release 1.4
+======================
+
+Sign-off draws the mutants of release 1.4 from the repaired RTL and runs
+them against the bench with the two new tests, in ``rs1`` (the tile's
+configuration) and ``rs2`` (the block's). Each caught 29 of 30 mutants of
+the whole design (96.7%) and 19 of 20 of its control logic (95%), against
+limits of 85% and 70%. Mutant 96 of release 1.3, the APB block's
+acknowledge while it is not armed, is no longer drawn: that line changed.
+Four mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no run sees it
+   * - block, all 26
+     - in tile 7's remote response buffer, the owner match of entry 5
+       compares with core 2 in place of core 3
+     - As mutant 25 of release 1.3: no entry above 3 is ever written
+       (``make rsp-bound``), so entry 5 is never valid.
+   * - block, control 95
+     - the enable of the response-register gate of core 1 in tile 3's
+       response merge held at 1
+     - As in release 1.3: it only wastes power.
+   * - tile, all 2
+     - in the remote response buffer, the age of entries written while
+       slot 4 is written is no longer cleared
+     - Slot 4 is never written, by the same bound.
+   * - tile, control 113
+     - in bank 11's merge gate enable, requester 4's request is inverted
+     - The gate of bank 11's read-modify-write registers then opens when
+       requester 4 makes a sub-word store to another bank, which only
+       wastes power, and may stay shut when it makes one to bank 11 while
+       no other requester of that bank does. No run makes that store in
+       a cycle in which it matters, so the bench does not see it. A
+       sub-word store from each requester to each bank of a tile, checked
+       by a load of the same word, would catch it; that test is not
+       written yet, and the mutant is a listed weakness of the bench.

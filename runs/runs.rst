@@ -1031,3 +1031,83 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,650.5
      - ``clean_signoff.rst``
+   * - ``p1``
+     - ``signoff run signoff/l1_tile_repair.toml --only power,ir`` on the tile of ``rt1``, each SRAM at 0.30 mW above its Liberty figure
+     - power 36.24 mW, drop 0.407%; the SRAMs draw 1.226 to 1.244 mW at the workload from their Liberty view
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - ``rt1``
+     - release 1.4 on the routed tile of release 1.3: ``test_mode`` tied low at its four gates (``flow/l1_tile/repair.tcl``)
+     - routed, 4 cells added, 5 nets routed again
+     - +5.5 (stage)
+     - 0
+     - +7.2 (stage)
+     -
+     - 0
+     - 9,578
+     - ``repair.rst``
+   * - ``rb1``
+     - release 1.4 on the routed block of release 1.3: the APB block's changed cones and the top's ``test_mode`` tie-off (``flow/l1_cluster/repair.tcl``)
+     - routed; the new cones took the local reset from its register across the block
+     - -65.9 (stage)
+     -
+     - +8.7 (stage)
+     -
+     - 0
+     -
+     - ``repair.rst``
+   * - ``rb2``
+     - ``rb1`` with the local reset's leaf taken as the inverse of its tied bypass's output, beside the APB block
+     - routed, 126 cells added, 100 removed, 191 nets routed again
+     - +9.9 (stage)
+     - 0
+     - +8.7 (stage)
+     -
+     - 0
+     - 3,652.1
+     - ``repair.rst``
+   * - ``rb3``
+     - ``rb2`` with the APB block's wait for the request to fall after a ``clk`` reset (one new register)
+     - routed, 124 cells added, 100 removed, 192 nets routed again
+     - +9.9 (stage)
+     - 0
+     - +8.7 (stage)
+     -
+     - 0
+     - 3,652.1
+     - ``repair.rst``
+   * - ``rs1``
+     - ``signoff run signoff/l1_tile_repair.toml -j 8 --record`` on ``rt1``
+     - SIGNOFF PASS, 29 checks, 19.0 min; 35.920 mW, 11.710 mW outside the SRAMs, drop 0.407%
+     - +6.1
+     - 0
+     - +6.2
+     -
+     - 0
+     - 9,578
+     - ``repair.rst``
+   * - ``rs2``
+     - ``signoff run signoff/l1_cluster_repair.toml -j 8 --record`` on ``rb3``
+     - SIGNOFF PASS, 31 checks, 37.7 min; 292.779 mW (265.899 at release 1.3's SRAM figure), 99.106 mW outside the SRAMs, drop 0.79%
+     - +2.9
+     - 0
+     - +7.5
+     -
+     - 0
+     - 3,652.1
+     - ``repair.rst``
+   * - ``rs3``
+     - ``--release`` run of the tile of ``rs1``
+     - release PASS, 30 checks, 30.2 min (-j 4)
+     - +6.1
+     - 0
+     - +6.2
+     -
+     - 0
+     - 9,578
+     - ``repair.rst``

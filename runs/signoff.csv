@@ -81,6 +81,28 @@ l1_cluster_recover,setup_slack_ns,0.007217
 l1_cluster_recover,synth_cells,10003
 l1_cluster_recover,timed_endpoints,24716
 l1_cluster_recover,wire_length_um,738272
+l1_cluster_repair,bench_host_load_latency,6
+l1_cluster_repair,bench_local_load_latency,4
+l1_cluster_repair,bench_local_requests_per_cycle,64
+l1_cluster_repair,bench_remote_load_latency,8
+l1_cluster_repair,bench_remote_requests_per_cycle,8
+l1_cluster_repair,bench_remote_uniform_requests_per_cycle,5.01
+l1_cluster_repair,bench_subword_stores_per_cycle,0.5
+l1_cluster_repair,cell_area_um2,3652.1
+l1_cluster_repair,core_area_um2,167949
+l1_cluster_repair,die_area_um2,169822
+l1_cluster_repair,excepted_endpoints,84
+l1_cluster_repair,exceptions,16
+l1_cluster_repair,hold_slack_ns,0.007503
+l1_cluster_repair,logic_power_mw,99.1062
+l1_cluster_repair,max_delays_ns,3
+l1_cluster_repair,period_ns,1.176
+l1_cluster_repair,power_as_release_1_3_mw,265.899
+l1_cluster_repair,power_mw,292.779
+l1_cluster_repair,setup_slack_ns,0.002872
+l1_cluster_repair,synth_cells,10027
+l1_cluster_repair,timed_endpoints,24720
+l1_cluster_repair,wire_length_um,738414
 l1_tile,bench_host_load_latency,6
 l1_tile,bench_local_load_latency,4
 l1_tile,bench_local_requests_per_cycle,64
