@@ -22,8 +22,10 @@ set db [ord::get_db]
 # The patch: new gates, new registers and the sinks that take new cones (scripts/eco_cones.py)
 source $::env(ECO_PATCH)
 
-# The repaired APB block keeps every register of release 1.1 under its name
-if {[llength $eco_registers]} { error "repair: the patch adds registers, which this stage does not stitch into scan" }
+# Each new register goes into the scan chain right after the register of its own clock named here
+set chain_neighbours {
+    u_apb_regs.idle_q u_apb_regs.ack_q
+}
 
 # Timing of the start database
 read_routed_parasitics $results/repair_start.spef
@@ -177,6 +179,24 @@ remove_fillers
 set masters [cell_masters $block]
 global_route -start_incremental
 
+# New registers, scan twins of the synthesized flops, clocked and enabled as their chain neighbour
+foreach entry $eco_registers {
+    lassign $entry name master pins
+    set neighbour [find_inst [dict get $chain_neighbours [plain_name $name]]]
+    set inst [odb::dbInst_create $block [$db findMaster [scan_twin $master]] $name]
+    lappend new_cells $inst
+    foreach pin {CLK SE} {
+        set net [[$neighbour findITerm $pin] getNet]
+        [$inst findITerm $pin] connect $net
+        dict set touched [$net getName] 1
+    }
+    foreach connection $pins {
+        lassign $connection pin reference
+        [$inst findITerm $pin] connect [patch_net $reference]
+    }
+    dict set by_name [plain_name $name] $inst
+}
+
 # New gates
 foreach entry $eco_gates {
     lassign $entry name master pins
@@ -207,7 +227,7 @@ foreach entry $eco_sinks {
     dict set touched [$net getName] 1
 }
 
-# Scan chains of the start, listed again with the final netlist
+# Scan: each new register follows its neighbour, and the stage that followed the neighbour follows it
 set chain_listing $::env(SCAN_CHAINS)
 set handle [open $chain_listing]
 while {[gets $handle line] >= 0} {
@@ -216,6 +236,29 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set groups [dict create all [dict keys $chains]]
+foreach entry $eco_registers {
+    set name [lindex $entry 0]
+    set inst [find_inst [plain_name $name]]
+    set neighbour [find_inst [dict get $chain_neighbours [plain_name $name]]]
+    set stage_out [[$neighbour findITerm QN] getNet]
+    set next {}
+    foreach {kind sink inversions} [scan_loads $stage_out] {
+        if {$kind eq "iterm" && [[$sink getMTerm] getName] eq "SI"} { lappend next $sink }
+        if {$kind eq "port" && [string match scan_out* [$sink getName]]} {
+            error "repair: [$neighbour getName] ends its chain"
+        }
+    }
+    if {[llength $next] != 1} { error "repair: the chain after [$neighbour getName] has [llength $next] next stages" }
+    set next [lindex $next 0]
+    set si_net [$next getNet]
+    [$inst findITerm SI] connect $si_net
+    set qn [[$inst findITerm QN] getNet]
+    $next disconnect
+    $next connect $qn
+    dict set touched [$si_net getName] 1
+    dict set touched [$qn getName] 1
+    puts "repair: [$inst getName] follows [$neighbour getName] in its chain"
+}
 
 # Dead logic: every gate whose outputs no longer drive anything, back through its inputs
 set removed {}
