@@ -438,4 +438,7 @@ empty ``build/ci``, on the machine of ``rs1`` while a release build and two
 sign-off runs shared it, passed in 21.4 min: function and coverage of both
 levels 5.5 min, the block's mutants 10.5 min, the tile through placement
 with its gate and floorplan check 0.4 min, logic, early sign-off and proofs
-4.3 min, and the own checks 0.6 min.
+4.3 min, and the own checks 0.6 min. A ``.ci/run`` from a clean clone of
+commit ``0c61a3e``, which holds the final RTL, bench and CI of release 1.4,
+with an empty ``HOME``, passed in 18.9 min (1,135 s) on the same machine
+while the block's release run shared it.

@@ -126,7 +126,7 @@ side, `runs/runs.rst` lists every layout and sign-off run, and
 | Reserved M7 tracks in the block's abstract | open | 2,237 tracks, none blocked; the abstract is that of release 1.0 | `make repair-check-abstract` |
 | Hand-off SDC in plain OpenSTA | within 2 ps of sign-off | 16 of 16 worst slacks (both levels, both modes, SS and FF), largest difference 1.86 ps (the block's shift-mode hold at SS) | `make repair-check-handoff` |
 | Scan chains | shift through every chain | 8 per tile, 70 at the block, all pass | `make repair-checks` (`scan-shift`) |
-| Size | about 215,000 cells, 128 SRAMs | 268,378 placed cells (tile 29,934, top's own 28,906) and 128 SRAMs; synthesis of the repaired tile 18,794 (the layout keeps release 1.3's netlist and adds four tie cells) | `make repair-checks` (`vt-mix`), sign-off (`size`) |
+| Size | about 215,000 cells, 128 SRAMs | 268,376 placed cells (tile 29,934, top's own 28,904) and 128 SRAMs; synthesis of the repaired tile 18,794 (the layout keeps release 1.3's netlist and adds four tie cells) | `make repair-checks` (`vt-mix`), sign-off (`size`) |
 | Mutants and coverage | at least 85% caught; 90% lines and branches | tile 29 of 30, 100% / 97.7%; block 29 of 30 and 19 of 20 of the control logic, 99.5% / 98.3% (two survivors at each level, `runs/mutants.rst`) | sign-off |
 | Equivalence with the repaired RTL | proved | both netlists of release 1.4 | sign-off (`equiv`, `rtl`); `make repair-equiv` |
 | `LOCK` register (release 1.1) | as specified | bench run `mapping,lock` passes on the repaired RTL; a lock that a write of 0 clears and a lock that refuses reads both fail it | sign-off (`bench`) of release 1.4, (`faults`) of release 1.1 |
