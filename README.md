@@ -28,9 +28,10 @@ PASS (29 checks, `signoff/l1_tile_repair.toml`, run `rs1`) and the block
 SIGNOFF PASS (31 checks, `signoff/l1_cluster_repair.toml`, run `rs2`), with every
 SRAM at 1.5 mW or more in the drop analysis. The tile's release run (`--release`, run `rs3`) passed. `runs/repair.rst`
 records the faults, the runs and what failed on the way, and
-`doc/release.rst` what release 1.4 changed and what stays open. Release 1.4
-starts from the layouts of releases 1.0 to 1.3, which still build from this
-checkout to their recorded DEF digests; no whole `make signoff` of this
+`doc/release.rst` what release 1.4 changed and what stays open. Release 1.4's
+build inputs and configurations are those of commit `0a417dc`; later
+commits add records only. It starts from the layouts of releases 1.0 to
+1.3, which still build from this checkout to their recorded DEF digests; no whole `make signoff` of this
 release's commit has been run from a clean clone yet.
 
 Release 1.3, commit `ec9044a`, added 86 clock gates a tile in the RTL (a patch in `eco/gating/`,
