@@ -214,6 +214,10 @@ repair-views`` wrote from them.
     SIGNOFF PASS l1_tile_repair: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS l1_cluster_repair: 31 passed; not applicable: antenna, rebuilt, record
 
+The release runs (``--release``, each with its own ``--out``) passed as
+well: ``rs3`` of the tile with 30 checks, and ``rs4`` of the block with 32,
+``record`` 24 of 24 against the rows that ``rs2`` wrote.
+
 .. list-table::
    :header-rows: 1
 

@@ -1111,3 +1111,13 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 9,578
      - ``repair.rst``
+   * - ``rs4``
+     - ``--release`` run of the block of ``rs2``
+     - release PASS, 32 checks, 49.8 min (-j 6); ``record`` 24 of 24
+     - +2.9
+     - 0
+     - +7.5
+     -
+     - 0
+     - 3,652.1
+     - ``repair.rst``

@@ -26,7 +26,7 @@ gates that read `test_mode` low, and the block takes the APB block's changed
 cones (124 cells added, 100 removed, none moved). The tile ended SIGNOFF
 PASS (29 checks, `signoff/l1_tile_repair.toml`, run `rs1`) and the block
 SIGNOFF PASS (31 checks, `signoff/l1_cluster_repair.toml`, run `rs2`), with every
-SRAM at 1.5 mW or more in the drop analysis. The tile's release run (`--release`, run `rs3`) passed. `runs/repair.rst`
+SRAM at 1.5 mW or more in the drop analysis. The release runs of both (`--release`, runs `rs3` and `rs4`) passed. `runs/repair.rst`
 records the faults, the runs and what failed on the way, and
 `doc/release.rst` what release 1.4 changed and what stays open. Release 1.4's
 build inputs and configurations are those of commit `0a417dc`; later
