@@ -83,7 +83,9 @@ $(REPAIR_TILE)/l1_tile_typical.lib: $(REPAIR_TILE_VIEW_INPUTS)
 $(REPAIR_TILE)/l1_tile_fast.lib: $(REPAIR_TILE_VIEW_INPUTS)
 	$(call repair_tile_view,FF)
 
-repair-tile: $(REPAIR_TILE)/final.def $(REPAIR_TILE)/final.gds $(REPAIR_TILE_VIEWS)
+# The tile's synthesis from the repaired RTL is part of the tile: its sign-off configuration reads it for the size,
+# proof and gate-level checks, and its proof against the layout reads it too.
+repair-tile: $(REPAIR_TILE)/final.def $(REPAIR_TILE)/final.gds $(REPAIR_TILE_VIEWS) $(REPAIR_TILE_NETLIST)
 
 # The block: the APB block's cones that differ between the syntheses of release 1.1 and 1.4 patched into the
 # routed block of release 1.3 (scripts/eco_cones.py, flow/l1_cluster/repair.tcl), and test_mode tied low at the
