@@ -38,6 +38,10 @@ repairs, which the interface page now states (Reset, Test).
   levels and the proofs.
 * ``make tile top``, ``make eco-top``, ``make recover`` and ``make gated``
   still build releases 1.0 to 1.3 to their recorded DEF digests.
+* ``make signoff`` builds every release and signs off release 1.4. From a
+  clean clone of commit ``a1d1b98`` (run ``s32``, 126.6 min) it rebuilt
+  each DEF to its recorded digest, both levels ended SIGNOFF PASS and every
+  own check passed (``runs/clean_signoff.rst``).
 
 ``runs/repair.rst`` records the faults, the runs and what failed on the way.
 
@@ -102,9 +106,6 @@ Still open in release 1.4
   input held at 0, and the top keeps the local reset's bypass cells with
   their inputs tied; both netlists prove equal to the repaired RTL.
 * Four mutants survive (``runs/mutants.rst``): two of logic that no run reaches, as in earlier releases, one enable that only wastes power, and one gate enable of a bank's merge registers that a sub-word store of one requester to one bank would catch, which the bench does not make.
-* No whole ``make signoff`` of this release's commit has been run from a
-  clean clone; the levels were built and signed off in the working tree
-  after release 1.3's layouts were rebuilt there to their recorded digests.
 * The bench's twelve runs stayed within sign-off's 40 s bound for the
   gate-level and mutant runs in ``rs1`` and ``rs2``, but took 53 s on a
   loaded machine during the trials, where sign-off notes that it slows

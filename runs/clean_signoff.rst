@@ -403,6 +403,81 @@ each window's shapes on a grid of 14 by 14, the tile's default draw and
 these two cover 86 of its 196 windows; the block's two draws were not
 compared. The other windows were not run.
 
+``s32``: release 1.4
+--------------------
+
+Commit ``a1d1b98``: release 1.4's build inputs and configurations, in which
+``make repair-tile`` also synthesizes the repaired tile that the tile's
+sign-off configuration reads for its ``size``, ``equiv`` and ``gatesim``
+checks. ``make signoff`` from a clean clone, with a new, empty build folder
+and 4 threads a tool, ``-j 8`` in sign-off, took 126.6 min (7,597 s): 56.2
+min for the builds of every release and their views, the first 20.7 min of
+them beside a local ``.ci/run`` (below), 20.1 min for the tile's sign-off,
+38.8 min for the block's and 10.5 min for the own checks. It ended:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  gatesim      24 of 24 items passed, 985 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS l1_tile_repair: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  faults       2 of 2 items passed, 335 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS l1_cluster_repair: 31 passed; not applicable: lock, antenna, rebuilt
+   flat-timing   PASS  PASS: no negative slack in any mode or corner
+   clock-levels  PASS  PASS: latency and skew within target at SS and FF
+   scan-shift    PASS  PASS: every chain of both levels shifts the pattern at its listed length
+   vt-mix        PASS  PASS: the block at most 16.7%, the tile at most 13.7%
+   check_abstract: PASS, 9898 rectangles read, 2237 reserved M7 tracks checked, VDD and VSS pinned on M8 and M9
+   PASS: 0 of 16 slacks differ from sign-off by more than 2.0 ps or could not be read
+   signoff: no level and no check failed
+
+The first five lines are the tile's, the next three the block's, the rest the own
+checks. The proofs
+of both changed netlists against the repaired RTL (``make repair-equiv``)
+ended ``EQUIVALENT``. Every figure of the two reports that
+``runs/signoff.csv`` records (20 of the tile, 22 of the block) equals its
+row from ``rs1`` and ``rs2``: block 292.779 mW, 99.106 mW outside the SRAMs,
+setup 2.87 ps and hold 7.50 ps; tile 35.920 mW, setup 6.13 ps and hold
+6.17 ps. The flat check read setup 6.5 ps at SS and hold 0.1 ps at FF, the
+clock check 583.5 ps of latency and 64.7 ps of skew at SS, and the
+endpoints near their limit came out as in ``runs/repair.rst`` (tile 11 and
+44, block 7 and 34, then 7 and 36). Every DEF of the clean build has its
+recorded digest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits
+   * - ``build/l1_tile/final.def``
+     - ``0fc6b20d8cea7412``
+   * - ``build/l1_cluster/final.def``
+     - ``a2d777be37f9ebc5``
+   * - ``build/eco/l1_cluster/final.def``
+     - ``6dc1fc8151cdafe9``
+   * - ``build/recover/l1_tile/final.def``
+     - ``5c013dc8541d3e96``
+   * - ``build/recover/l1_cluster/final.def``
+     - ``5fe6f2e05849ca17``
+   * - ``build/gated/synth/synth.v``
+     - ``efd21c14ed394c8f``
+   * - ``build/gated/l1_tile/final.def``
+     - ``acae001d9c159a91``
+   * - ``build/gated/l1_cluster/final.def``
+     - ``99f43f2ef40e17e1``
+   * - ``build/repair/synth/synth.v``
+     - ``dc1d233426ca7f7e``
+   * - ``build/repair/l1_tile/final.def``
+     - ``c1def579a6737c87``
+   * - ``build/repair/l1_cluster/final.def``
+     - ``b1a8b85d261c4aa9``
+
+The last two are the digests of the layouts that ``rs1`` to ``rs4``
+judged. The repaired tile's synthesis has no earlier recorded digest; its
+figures (18,794 cells, 3,574 registers) equal those of ``rs1``.
+
 CI wall time
 ------------
 
@@ -442,3 +517,9 @@ with its gate and floorplan check 0.4 min, logic, early sign-off and proofs
 commit ``0c61a3e``, which holds the final RTL, bench and CI of release 1.4,
 with an empty ``HOME``, passed in 18.9 min (1,135 s) on the same machine
 while the block's release run shared it.
+
+The landing that ended at commit ``96bf276``, with release 1.4's records,
+passed CI in 1,188 s (19.8 min, as the CI service reported it). A local
+``.ci/run`` of commit ``a1d1b98`` from a clean clone, with an empty
+``HOME``, passed in 20.7 min (1,242 s) while the builds of ``s32`` shared
+the machine; ``make ci`` runs the same steps as at ``0c61a3e``.

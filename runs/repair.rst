@@ -278,10 +278,11 @@ hand-off views in functional mode:
      - 34 (worst 7.43 ps)
      - 36 (worst 7.50 ps)
 
-Not run for this record: a whole ``make signoff`` from a clean clone of the
-commit that holds it. Release 1.3's layouts were rebuilt in the working tree
-first and matched their recorded DEF digests (tile ``acae001d9c159a91``,
-block ``99f43f2ef40e17e1``), and the changes of this record started from
-them. The final DEFs of release 1.4 have the digests ``c1def579a6737c87``
-(tile) and ``b1a8b85d261c4aa9`` (block), the first 16 hex digits of their
-SHA-256.
+Release 1.3's layouts were rebuilt in the working tree first and matched
+their recorded DEF digests (tile ``acae001d9c159a91``, block
+``99f43f2ef40e17e1``), and the changes of this record started from them.
+The final DEFs of release 1.4 have the digests ``c1def579a6737c87`` (tile)
+and ``b1a8b85d261c4aa9`` (block), the first 16 hex digits of their
+SHA-256. A whole ``make signoff`` from a clean clone of commit ``a1d1b98``
+(run ``s32``, ``runs/clean_signoff.rst``) rebuilt both to these digests and
+passed both levels and every own check with the figures above.

@@ -1121,3 +1121,13 @@ Records with the reports, diagnosis and fix are beside this file.
      - 0
      - 3,652.1
      - ``repair.rst``
+   * - ``s32``
+     - ``make signoff`` from a clean clone of commit ``a1d1b98`` (release 1.4's build inputs and configurations), 126.6 min (7,597 s)
+     - tile SIGNOFF PASS (29 checks); block SIGNOFF PASS (31 checks, ``record`` 24 of 24); every own check passes; every DEF at its recorded digest
+     - +2.9
+     - 0
+     - +7.5
+     -
+     - 0
+     - 3,652.1
+     - ``clean_signoff.rst``

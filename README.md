@@ -29,10 +29,12 @@ SIGNOFF PASS (31 checks, `signoff/l1_cluster_repair.toml`, run `rs2`), with ever
 SRAM at 1.5 mW or more in the drop analysis. The release runs of both (`--release`, runs `rs3` and `rs4`) passed. `runs/repair.rst`
 records the faults, the runs and what failed on the way, and
 `doc/release.rst` what release 1.4 changed and what stays open. Release 1.4's
-build inputs and configurations are those of commit `0a417dc`; later
+build inputs and configurations are those of commit `a1d1b98`; later
 commits add records only. It starts from the layouts of releases 1.0 to
-1.3, which still build from this checkout to their recorded DEF digests; no whole `make signoff` of this
-release's commit has been run from a clean clone yet.
+1.3. A `make signoff` from a clean clone of `a1d1b98`, run `s32`, took
+126.6 min, rebuilt every release to its recorded DEF digests, including
+the layouts that `rs1` to `rs4` judged, and passed both levels and every
+own check (`runs/clean_signoff.rst`).
 
 Release 1.3, commit `ec9044a`, added 86 clock gates a tile in the RTL (a patch in `eco/gating/`,
 applied after release 1.1's), laid the tile out again inside the outline,
@@ -148,7 +150,7 @@ The design of each level is described in `doc/tile_layout.rst` and
 | `make recover-checks`, `recover-check-rules`, `recover-grid-drop`, `recover-check-abstract`, `recover-check-handoff`, `recover-equiv` | The project's own checks on the recovered block, as those of the changed block, and the proof of both recovered netlists against the RTL |
 | `make gated-src`, `make gated-tile`, `make gated-top`, `make gated-views` | Release 1.3: the clock gates of `eco/gating/` applied to the copy of release 1.1, the new tile in the outline of release 1.0 with its recovery, GDS and views, the recovered block of release 1.2 with the new tile and the top's change stage, and the hand-off views of both levels |
 | `make gated-checks`, `gated-check-rules`, `gated-grid-drop`, `gated-check-abstract`, `gated-check-handoff`, `gated-near-limit`, `gated-equiv` | The project's own checks on release 1.3, as those of release 1.2, the endpoints within 10 ps of their limit before and after, and the proofs of both new netlists against the patched RTL |
-| `make repair-src`, `make repair`, `make repair-views` | Release 1.4: the repairs of `eco/repair/` applied to the copy of release 1.3, the changes on the routed tile and block of release 1.3 with their GDS and the tile's views, and the hand-off views of both levels |
+| `make repair-src`, `make repair`, `make repair-views` | Release 1.4: the repairs of `eco/repair/` applied to the copy of release 1.3, the changes on the routed tile and block of release 1.3 with their GDS, the tile's views and the synthesis of the repaired tile that its sign-off reads, and the hand-off views of both levels |
 | `make repair-checks`, `repair-check-rules`, `repair-grid-drop`, `repair-check-abstract`, `repair-check-handoff`, `repair-near-limit`, `repair-equiv` | The project's own checks on release 1.4, as those of release 1.3, the endpoints near their limit against release 1.3, and the proofs of both changed netlists against the repaired RTL |
 | `make top-grid-drop` | The static drop of the placed top's supply grid at the bump points, before routing (`top-grid-drop-bad` must fail) |
 | `make views` | The hand-off views of both levels: GDS, LEF, netlist, and Liberty, SPEF and plain SDC per corner, with the rule-check reports (`doc/integration.rst` lists them) |
